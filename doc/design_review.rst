@@ -8,6 +8,8 @@ The last column names the testbench run (``tb/jabugo_bmd_tb.sv`` with ``+test=NA
 
 DR-14 was found later, while the specification was written, and was checked against the plan and fixed in the same way.
 
+DR-15 to DR-19 came from a second review of the plan, which worked cases through it on paper. Each was then shown on the design by the test in the last column before any fix. DR-16 and DR-19 were already handled by the specification, and the others changed it as stated.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -87,3 +89,28 @@ DR-14 was found later, while the specification was written, and was checked agai
      - high
      - The encoder counts each beat as the larger of 1 and its pixels divided by 16, and sends a row run-coded only if that count is at most 252 (interface specification, section Row packets and slots).
      - ``workload`` and ``errors`` (rows encoded by that rule, no underrun at one row per 16 slots), and the reference model's encoder.
+   * - DR-15
+     - The pair is rows 0 and 1, the source pauses before row 3, and the pair moves on to rows 4 and 5. Row 3 then finds slot 3 free outside the pair and is written where row 7 belongs, and every later row waits one slot behind. With a 2-bit pair on the chain, the block cannot tell row 3 from row 7, so a stale row is read as a new one without a flag, and after a long local reset the same happens.
+     - high
+     - The chain carries the lower row's full number (``slot_w_row[15:0]``). A row at or below the pair's upper row is dropped as late whatever its slot, a slot of the pair counts as complete only with its own row, and a strobe frees every slot outside the pair that holds an older row.
+     - ``late`` (a source that pauses and one that resumes after a local reset, both drained until they catch up).
+   * - DR-16
+     - A run-coded row of 110 words that alternate at every pixel and 142 uniform words has 239 beats, so it passes a count of beats, but decoding takes about 362 cycles against 256.
+     - high
+     - Already handled by DR-14: the encoder's cost of this row is 362, above 252, so the row goes literal.
+     - The reference model's unit test on this row, and ``workload`` (such rows in the stream, no underrun).
+   * - DR-17
+     - The east neighbour is a row ahead: its frame for row 2 waits in our single buffer until our own row 2 starts, and its frame for row 3 then finds the buffer full. One frame is lost, its row never completes, and its passes emit zeros though every stream is on time.
+     - high
+     - A frame is written into its slot whenever the slot is outside the pair and free or holding its row. A free slot keeps the words with their row number, and the row's packet keeps them.
+     - ``ahead`` (neighbours that send two frames before our own rows start).
+   * - DR-18
+     - After reset no slot is in a read pair, so ``ROWS_READY`` stays 0 while rows 0 and 1 fill. A controller that waits for it before the first strobe waits for ever.
+     - medium
+     - Between reset and the first strobe, ``ROWS_READY`` reports whether slots 0 and 1 hold complete rows.
+     - ``startup`` (``ROWS_READY`` rises with rows 0 and 1 before any strobe).
+   * - DR-19
+     - An early strobe with a row step would free a slot that the running pass still reads, and a stalled row packet would then write it under the pass.
+     - high
+     - Already handled by the specification: the running pass keeps its pair, and its slots are neither freed nor written until its last read.
+     - ``early`` (an early strobe with a step while a packet waits for the slot, checking the pass's doses and the row written after it).

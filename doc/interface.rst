@@ -70,10 +70,10 @@ Ports
      - out
      - west
      - Halo frames to the west neighbour (our words 2 and 3).
-   * - ``slot_w_strobe``, ``slot_w_pass[1:0]``, ``slot_w_row[1:0]``
+   * - ``slot_w_strobe``, ``slot_w_pass[1:0]``, ``slot_w_row[15:0]``
      - in
      - west
-     - Slot strobe, pass index and read-pair slot from the west.
+     - Slot strobe, pass index and the number of the read pair's lower row, from the west.
    * - ``halo_e_in_valid``, ``halo_e_in_data[63:0]``
      - in
      - east
@@ -82,7 +82,7 @@ Ports
      - out
      - east
      - Halo frames to the east neighbour (our words 252 and 253).
-   * - ``slot_e_strobe``, ``slot_e_pass[1:0]``, ``slot_e_row[1:0]``
+   * - ``slot_e_strobe``, ``slot_e_pass[1:0]``, ``slot_e_row[15:0]``
      - out
      - east
      - The west chain inputs, two cycles later.
@@ -277,7 +277,7 @@ Status flags
      - A halo frame dropped (see Halo frames).
    * - 6
      - ``ROWS_READY``
-     - Not sticky: 1 while both slots of the read pair hold complete rows.
+     - Not sticky: 1 while both slots of the read pair count as complete. Between reset and the first strobe, 1 while slots 0 and 1 hold complete rows.
 
 Flags 0 to 5 stay set until a ``STATUS`` write clears them or a reset. A flag is on the pins at most 8 cycles after its event. When an event and a clear of the same flag meet in one cycle, the flag stays set.
 
@@ -286,7 +286,9 @@ Slot chain and passes
 
 The chain inputs ``slot_w_strobe``, ``slot_w_pass`` and ``slot_w_row`` in cycle t appear on ``slot_e_strobe``, ``slot_e_pass`` and ``slot_e_row`` in cycle t+2, in every cycle and also while the block is in reset. The chain hop is therefore 2 cycles.
 
-``slot_w_row`` = h names the read pair: the lower row is in slot h and the upper row in slot (h+1) mod 4. A strobe in cycle t sets the read pair to h. A slot that leaves the read pair becomes free in the same step. After reset the read pair is empty until the first strobe.
+``slot_w_row`` = P names the read pair: its lower row is row P, kept in slot h = P mod 4, and its upper row is row P+1, kept in slot (h+1) mod 4. A strobe in cycle t sets the read pair to P. In the same step every slot that is outside the new pair and holds a row, or halo words, numbered at or below P+1 becomes free, and so does a slot that leaves the read pair. A slot that a running pass reads becomes free when the pass ends. After reset the read pair is empty until the first strobe.
+
+A slot of the read pair counts as complete only while it holds its own row (row P in slot h, row P+1 in the other) and that row is complete. A slot that holds any other row counts as incomplete.
 
 A strobe in cycle t starts pass p = ``slot_w_pass`` if ``RUN`` is 1 and no pass is in progress. A pass is in progress from its strobe's cycle t0 until cycle t0+15, so strobes 16 or more cycles apart start back-to-back passes. A strobe in cycles t0+1 to t0+15 starts nothing and sets ``STROBE_EARLY``, but still moves the read pair. The running pass keeps reading the pair that it started with, and those slots are not written until it ends.
 
@@ -294,7 +296,7 @@ For pass cycle c (0 to 15) the window word is W = ``WINDOW_BASE[p]`` + c × ``WI
 
 Dose words of a pass started by the strobe in cycle t leave in cycles t+13 to t+28, one per pass cycle, with ``dose_valid`` = 1, and ``dose_first`` = 1 in cycle t+13 only. The calibration entry of pass cycle c is read at the edge that ends cycle t+2+c, so the calibration read to dose word latency is 10 cycles (the dose port register is loaded at the edge that ends cycle t+12+c). The latency is the same in every instance and never stalls.
 
-If either row of the pair is not complete when the strobe starts the pass, every dose word of the pass is zero and ``UNDERRUN`` is set.
+If either slot of the pair does not count as complete when the strobe starts the pass, every dose word of the pass is zero and ``UNDERRUN`` is set.
 
 Dose arithmetic
 ===============
@@ -315,14 +317,13 @@ P is never negative, so adding half before the shift rounds half away from zero.
 Row packets and slots
 =====================
 
-A row packet for row n goes to slot s = n mod 4.
+A row packet for row n goes to slot s = n mod 4. While its header waits, the rules are applied again in every cycle.
 
-- If slot s is free and neither in the read pair nor read by a running pass, the packet writes it, and the slot is filling with row n.
-- If slot s holds a row and is outside the read pair, the block stalls the stream until the slot has left the read pair and become free.
-- If slot s is in the read pair and holds a row m with n above m, the block stalls the stream in the same way.
-- Otherwise (slot s is in the read pair and is free, or holds a row that n is not above) the row is late. The packet is accepted and dropped, and ``UNDERRUN`` is set.
+- Once a strobe has set the read pair P, a row n that is not above P+1 is late, whatever its slot. The packet is accepted and dropped, and ``UNDERRUN`` is set.
+- Otherwise, if slot s is in the read pair, is read by a running pass or holds a row, the block stalls the stream until none of these holds.
+- Otherwise the packet writes slot s, and the slot is filling with row n. Halo words that the slot keeps for row n stay, and halo words for another row are discarded.
 
-A slot that a running pass still reads counts as in the read pair for these rules, so a packet for it waits until the pass ends.
+So a source that fell behind has its late rows dropped at the stream's rate until it catches up, and a row is never written into a slot where the read pair would take it for the row four later.
 
 If slot s enters the read pair while row n is still filling it, the rest of the packet is dropped and the row stays incomplete. Which words were written before the cut depends on the decoding time, so the halo frames of such a row carry the words written by then.
 
@@ -346,13 +347,15 @@ A word that the row did not provide (a dropped or short packet) is sent as zero,
 Frames in
 ---------
 
-A frame from the west is written as words 0 and 1 of row n, and one from the east as words 254 and 255. A frame on a side whose halo enable is 0 is ignored. The block buffers one frame per side. A buffered frame is written once slot n mod 4 holds row n outside the read pair, at most 8 cycles after the later of its last word and the acceptance of row n's header. Its words go into the row macros in cycles when the decompressor writes the other macro of that slot or none of them.
+A frame from the west is written as words 0 and 1 of row n, and one from the east as words 254 and 255. A frame on a side whose halo enable is 0 is ignored. The block buffers one frame per side. A buffered frame is written once slot n mod 4 is outside the read pair, is not read by a running pass, and is free or holds row n. That happens at most 8 cycles after its last word, or after the event that makes the slot so, whichever is later. Its words go into the row macros in cycles when the decompressor writes the other macro of that slot or none of them. A free slot keeps the halo words with their row number n, and row n's packet keeps them when it takes the slot later, so a frame from a neighbour that is a row ahead is not lost. A frame for a free slot that keeps halo words for another row replaces them.
 
 A frame is dropped and ``HALO_ERROR`` is set when:
 
 - valid stays 1 for fewer than three cycles (a short frame) or for more than three (a long frame);
-- slot n mod 4 holds row n inside the read pair before the frame is written;
+- a strobe has set the read pair P and n is not above P+1 before the frame is written;
 - the tag word of a new frame on the same side is on the pins while it still waits. The new frame then takes its place in the buffer.
+
+Halo words that a free slot keeps for row n are discarded, with ``HALO_ERROR``, when a packet for another row takes the slot, and without a flag when a strobe frees the slot.
 
 A frame whose last word is on the pins in cycle T counts for a strobe in cycle t ≥ T + 6. When no frame of the other side waits for that slot and our own east frame of row n left before cycle T (so the decompressor has finished the row), it counts for a strobe in cycle t if and only if t ≥ T + 2.
 
@@ -394,7 +397,7 @@ Requests that meet
    * - Status flag set and cleared in one cycle
      - The flag stays set.
    * - Strobe during a pass
-     - No new pass, ``STROBE_EARLY`` set, and the read pair moves. The running pass finishes on its own pair.
+     - No new pass, ``STROBE_EARLY`` set, and the read pair moves. The running pass finishes on its own pair, and the slots that it reads are neither freed nor written until its last read. A row packet or halo frame for a slot that the strobe frees waits until then.
    * - Row packet against the step that frees its slot
      - The packet waits and starts after the step.
    * - Halo frame against the strobe that brings its row into the read pair

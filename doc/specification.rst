@@ -13,7 +13,7 @@ Design choices
 - There is one clock, ``clk``. Mode ``func`` runs it at 893 ps (1.12 GHz). Mode ``shift`` runs it at 5 ns (200 MHz) on the same pin with ``scan_en`` at 1.
 - A pass of 256 beamlets takes 16 cycles, one group of 16 lanes per cycle, which gives the 70 MHz slot rate at 1.12 GHz.
 - Every port is registered next to its pin behind a buffer, so that each port path fits its budget whatever the placement of the logic behind it.
-- The instance keeps no count of row steps. The read pair comes with every strobe, rows carry their number and halo frames carry a row tag, so an instance that was reset or missed a strobe is back in step at the next one.
+- The instance keeps no count of row steps. The number of the read pair's lower row comes with every strobe, rows carry their number and halo frames carry a row tag, so an instance that was reset or missed a strobe is back in step at the next one.
 
 Units
 =====
@@ -183,19 +183,23 @@ Each of the four slots keeps:
 - an own bit, set when the row's 252 own words are written
 - a west bit and an east bit, set when that side's halo frame is written
 
-A slot is complete when it is busy, its own bit is set and each side's bit is set or that side's halo enable is 0. ``ROWS_READY`` is 1 while the read pair is valid and both its slots are complete.
+A free slot can still hold halo words. Its row number is then the frames' tag, and the packet of that row keeps the side bits when it takes the slot, so a frame from a neighbour that runs a row ahead lands before our own row does.
+
+A slot is complete when it is busy, its own bit is set and each side's bit is set or that side's halo enable is 0. A slot of the read pair counts only when it also holds the pair's own row for it. ``ROWS_READY`` is 1 while both slots of the read pair count, and between reset and the first strobe while slots 0 and 1 are complete, so that a chip controller can wait for the first two rows before it sends the first strobe.
 
 Read pair
 ---------
 
-The read pair is a register of h and a valid bit. Every strobe loads it from ``slot_w_row`` in cycle t+1, whether or not the strobe starts a pass. A slot that leaves the pair is freed at that edge and its bits are cleared. A running pass keeps the pair that it started with until its last read.
+The read pair is a register of the lower row's number P and a valid bit. Every strobe loads it from ``slot_w_row`` in cycle t+1, whether or not the strobe starts a pass. A slot that leaves the pair is freed at that edge and its bits are cleared, and so is every slot outside the pair whose row number is not above P+1. A running pass keeps the pair that it started with until its last read, and its slots are freed after that read.
+
+The chain carries the full row number, not only the slot, because a late row cannot be told from the row four later by its slot. A row packet at or below the pair's upper row is dropped, whatever its slot, so a stream that fell behind after a pause or a local reset is drained until it catches up, and a slot of the pair that holds another row counts as incomplete, so a stale row is never read as a newer one.
 
 No unit counts row steps. The pair comes from the chain, rows are placed by the number in their packet and halo frames by their tag. So a reset, ``RUN`` at 0 or a missed strobe costs an instance the passes up to the next strobe and cannot leave it a row behind its neighbours (DR-1). The chain registers have no reset and keep forwarding while the instance is in reset, so the instances east of it stay in step too.
 
 Row packets and the decompressor rate
 -------------------------------------
 
-A row packet for row n goes to slot n mod 4. The rules for a slot that is busy or in the read pair, and for a late row, are in the interface specification, section Row packets and slots.
+A row packet for row n goes to slot n mod 4. The rules for a late row and for a slot that is busy or in the read pair are in the interface specification, section Row packets and slots. The parser compares n with the pair's upper row in every cycle that the header waits, since a step can make a waiting row late.
 
 Rows step at most once every 16 slots (256 cycles). The slot of row n is freed at the step that moves row n-4 out of the pair, and row n must be complete at the step that brings it in two steps later, so a row has about 512 cycles and the decompressor must sustain one row per 256 cycles.
 
@@ -211,7 +215,7 @@ Each row packet taken gets an entry in a two-entry queue. The entry copies words
 Halo frames in
 --------------
 
-Each side has one frame buffer for the tag and two words. A frame is offered to the row macros once valid has fallen after its third word, and only while slot n mod 4 holds row n outside the read pair and outside the pair that a strobe is installing. The two words go to address 0 (west) or 127 (east) of the even and the odd macro of the slot. Short, long, late and overrunning frames are dropped with ``HALO_ERROR`` as the interface specification, section Halo frames, states.
+Each side has one frame buffer for the tag and two words. A frame is offered to the row macros once valid has fallen after its third word, and only while slot n mod 4 is free or holds row n, and is outside the read pair, the pair that a strobe is installing and the pair of a running pass. The two words go to address 0 (west) or 127 (east) of the even and the odd macro of the slot. Short, long, late and overrunning frames are dropped with ``HALO_ERROR`` as the interface specification, section Halo frames, states.
 
 Halo timing
 -----------
