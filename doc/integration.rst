@@ -22,7 +22,7 @@ Array
      - East to west, halo frames with words 2 and 3 of instance i+1
    * - ``slot_e_strobe``, ``slot_e_pass``, ``slot_e_row``
      - ``slot_w_strobe``, ``slot_w_pass``, ``slot_w_row``
-     - West to east, slot strobe, pass index and read-pair slot
+     - West to east, slot strobe, pass index and the read pair's lower row number
 
 The slot strobe crosses each instance in 2 cycles. Instance i (0 at the west) therefore starts each pass 2i cycles after instance 0, and instance 15 runs 30 cycles behind. Every instance sends its first dose word 13 cycles after the strobe on its own west pins, so the blanker drivers see the same 2-cycle stagger from one column group to the next.
 
@@ -65,6 +65,8 @@ Each instance has its own stream. The upstream and the strobe generator must kee
 - Send row n after the step that moves row n-4 out of the read pair. An earlier packet stalls the stream until then.
 - Have the header of row n accepted at least 282 cycles before the instance's own strobe that brings row n into the read pair, and keep the stream going behind it. A row is then written within 270 cycles of its header, and both of its frames end at least 8 cycles before that strobe. The west neighbour needs those 8 cycles, and the east neighbour needs 4 (see the specification, section Neighbour deadlines).
 - Space strobes at least 16 cycles apart and keep every window word W at 254 or below.
+- Drive the westmost ``slot_w_row`` with the full number of the read pair's lower row, not only its slot. A row at or below the pair's upper row is dropped as late, so a source that fell behind catches up by the rows that it skips.
+- After a reset, ``ROWS_READY`` rises once rows 0 and 1 are complete in slots 0 and 1, so the controller can wait for it before the first strobe.
 - Send calibration packets only while ``RUN`` is 0. A calibration write waits, with ``s_axis_tready`` low, for at most one pass to finish its reads.
 
 Reset

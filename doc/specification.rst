@@ -458,7 +458,7 @@ Macros stay in R0, MY, MX or R180. Their pins are M4 stubs on one vertical edge 
      - Pins
    * - West
      - M4
-     - ``halo_w_in_*``, ``halo_w_out_*``, ``slot_w_*``, 135 pins at 0.288 um from 4 um above the south corner.
+     - ``halo_w_in_*``, ``halo_w_out_*``, ``slot_w_*``, 149 pins at 0.288 um from 4 um above the south corner.
    * - East
      - M4
      - ``halo_e_out_*``, ``halo_e_in_*``, ``slot_e_*`` at the same heights.
@@ -516,7 +516,7 @@ The chained inputs have a ``-min`` input delay of -5%, -45 ps, so every chained 
 - Hold. The neighbour's output changes no earlier than the clock-to-output of its port flop and buffer, about 50 ps at FF. So the capturing instance may see its clock up to 45 + 50 = 95 ps after the launching one, about 100 ps. The 50 ps is an estimate at FF. The constraints themselves guarantee only 45 + 8 = 53 ps, because the outputs' ``-min`` delay is 0.
 - Setup. Of the 89 ps between the two inside budgets we keep about 14 ps for the channel and as margin, and allow the launching instance's clock to arrive up to 75 ps after the capturing one's.
 
-The two-instance check times two abutted instances flat with the neighbour's clock moved by 100 ps and by 75 ps. The cost is hold buffering on the 135 chained inputs, about 45 ps more at FF than a plain input needs, which takes roughly twice that out of the 402 ps at SS.
+The two-instance check times two abutted instances flat with the neighbour's clock moved by 100 ps and by 75 ps. The cost is hold buffering on the 149 chained inputs, about 45 ps more at FF than a plain input needs, which takes roughly twice that out of the 402 ps at SS.
 
 SRAM timing
 -----------

@@ -17,7 +17,7 @@ CHAINS += [(f"halo_we_data[{bit}]", "west", f"halo_e_out_data[{bit}]", "east", f
 CHAINS += [(f"halo_ew_data[{bit}]", "east", f"halo_w_out_data[{bit}]", "west", f"halo_e_in_data[{bit}]")
            for bit in range(64)]
 CHAINS += [(f"slot_we_{field}[{bit}]", "west", f"slot_e_{field}[{bit}]", "east", f"slot_w_{field}[{bit}]")
-           for field in ("pass", "row") for bit in range(2)]
+           for field, width in (("pass", 2), ("row", 16)) for bit in range(width)]
 
 
 def fail(message):

@@ -11,7 +11,7 @@ module jabugo_pair (clk_west, clk_east, scan_en);
   wire [63:0] halo_ew_data;
   wire        slot_we_strobe;
   wire [1:0]  slot_we_pass;
-  wire [1:0]  slot_we_row;
+  wire [15:0] slot_we_row;
 
   jabugo_bmd west (
     .clk(clk_west),
