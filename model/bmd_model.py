@@ -52,6 +52,7 @@ REGISTER_GUARD = 4      # write acceptance to the first strobe that surely sees 
 FLAG_LAG = 8            # event to flag on the pins
 HALO_FAST = 1           # halo write after the last frame word, uncontended
 HALO_SLOW = 5           # same, contended
+HALO_EVENT = 8          # halo write after the event that lets it into its slot
 
 # Row packet decisions
 FILL = 'fill'
@@ -255,12 +256,24 @@ def _above(upper, lower):
     return 1 <= (upper - lower) % 65536 <= 32767
 
 
-def _decide(number, held, in_pair, pass_reads):
-    if in_pair:
-        if held is not None and _above(number, held):
-            return STALL_SLOT
+def _upper(pair):
+    return (pair + 1) & 0xFFFF
+
+
+def _late(number, pair):
+    return pair is not None and not _above(number, _upper(pair))
+
+
+def _pair_of(pair):
+    if pair is None:
+        return set()
+    return {pair % 4, (pair + 1) % 4}
+
+
+def _decide(number, held, pair, pass_reads):
+    if _late(number, pair):
         return LATE
-    if held is not None:
+    if number % 4 in _pair_of(pair) or held is not None:
         return STALL_SLOT
     if pass_reads:
         return STALL_PASS
@@ -384,7 +397,7 @@ class Slice:
         for index, (data, last) in enumerate(beats):
             self._beats.append((data & MASK64, bool(last), offered, index == 0))
 
-    def strobe(self, cycle, pass_index, row_slot):
+    def strobe(self, cycle, pass_index, pair_row):
         self._enter_time(cycle)
         if self._last_strobe is not None and cycle <= self._last_strobe:
             raise ScenarioError('one strobe per cycle, in time order')
@@ -395,18 +408,20 @@ class Slice:
         sampled = self._sample(cycle, pass_index)
 
         # read pair step
-        old = self._pair_slots()
-        self._pair = row_slot & 3
-        new = self._pair_slots()
-        self._check_recent_rows(cycle, old, new)
-        freed = {}
-        for index in old - new:
-            row = self._slots[index].row
-            freed[index] = row.number if row is not None else None
+        old_pair = self._pair
+        old = _pair_of(old_pair)
+        pair = pair_row & 0xFFFF
+        new = _pair_of(pair)
+        freed = self._stale_slots(cycle, old, pair)
+        self._check_recent_rows(cycle, pair, freed)
+        self._pair = pair
+        self._recall_frames(cycle, set(freed) | new)
+        for index in freed:
             self._slots[index] = _Slot()
         for index in sorted(new - old):
             self._enter(index, cycle)
-        self._recent_strobes.append((cycle, old, freed))
+        self._recent_strobes.append((cycle, old_pair, freed))
+        self._wake_frames(cycle)
         if self._blocked:
             self._blocked = False
             self._release = cycle
@@ -423,9 +438,9 @@ class Slice:
         if window_words(base, step)[1]:
             self._flag(WINDOW_CLAMP, cycle, cycle + PASS_CYCLES + 1)
 
-        lower = self._slots[self._pair]
-        upper = self._slots[(self._pair + 1) % 4]
-        readiness = [self._ready(slot, control) for slot in (lower, upper)]
+        lower = self._slots[pair % 4]
+        upper = self._slots[(pair + 1) % 4]
+        readiness = [self._ready(lower, control, pair), self._ready(upper, control, _upper(pair))]
         if False in readiness:
             self._flag(UNDERRUN, cycle, cycle)
             return [0] * PASS_CYCLES
@@ -570,7 +585,7 @@ class Slice:
         held = slot.row.number if slot.row is not None else None
         pass_reads = (self._pass_start is not None and index in self._pass_slots
                       and head.start_lo <= self._pass_start + PASS_CYCLES - 1)
-        decision = _decide(number, held, index in self._pair_slots(), pass_reads)
+        decision = _decide(number, held, self._pair, pass_reads)
         if decision == STALL_PASS:
             self._release = self._pass_start + PASS_CYCLES
             return
@@ -594,7 +609,7 @@ class Slice:
             self._flag(UNDERRUN, head.start_lo, head.start_hi)
             row.words = {}
         else:
-            slot.row = row
+            self._take_slot(slot, row)
             for side in SIDES:
                 waiting = self._buffer[side]
                 if waiting is None or waiting.dropped:
@@ -666,25 +681,41 @@ class Slice:
     # READ PAIR
 
     def _pair_slots(self):
-        if self._pair is None:
-            return set()
-        return {self._pair, (self._pair + 1) % 4}
+        return _pair_of(self._pair)
+
+    def _stale_slots(self, cycle, old, pair):
+        """Slots that a step to `pair` frees, with the row that each held."""
+        new = _pair_of(pair)
+        freed = {}
+        for index, slot in enumerate(self._slots):
+            if index in new:
+                continue
+            number = slot.row.number if slot.row is not None else self._slot_tag(slot)
+            stale = number is not None and not _above(number, _upper(pair))
+            if index not in old and not stale:
+                continue
+            row = slot.row
+            if index not in old and row is not None and not row.cut and cycle < row.done_hi + ROW_MARGIN:
+                raise ScenarioError(f'row {row.number} is freed by the step at {cycle} while it may '
+                                    f'still be written (header {row.start_lo}..{row.start_hi})')
+            freed[index] = row.number if row is not None else None
+        return freed
 
     def _check_recent_strobes(self, start_lo, number, index, held, decision):
         # A header within STEP_GUARD of a step may be decided on either side of it.
         self._recent_strobes = [record for record in self._recent_strobes
                                 if record[0] >= start_lo - STEP_GUARD]
-        for cycle, old, freed in self._recent_strobes:
-            before = _decide(number, freed.get(index, held), index in old, False)
+        for cycle, old_pair, freed in self._recent_strobes:
+            before = _decide(number, freed.get(index, held), old_pair, False)
             if before in (FILL, LATE) and before != decision:
                 raise ScenarioError(f'row {number} header near the step at {cycle}: {before} or {decision}')
 
-    def _check_recent_rows(self, cycle, old, new):
+    def _check_recent_rows(self, cycle, pair, freed):
         self._recent_rows = [row for row in self._recent_rows if row.start_hi + STEP_GUARD >= cycle]
         for row in self._recent_rows:
             index = row.number % 4
-            held = None if index in old - new else row.held_before
-            after = _decide(row.number, held, index in new, False)
+            held = None if index in freed else row.held_before
+            after = _decide(row.number, held, pair, False)
             if after != row.decision:
                 raise ScenarioError(f'row {row.number} header near the step at {cycle}: '
                                     f'{row.decision} or {after}')
@@ -704,24 +735,18 @@ class Slice:
                                         f'still be written (header {row.start_lo}..{row.start_hi})')
                 row.cut = True
 
+        # Frames not yet written went back to their buffers in _recall_frames.
         halo = {}
         for side in SIDES:
             words = None
             for frame in slot.frames[side]:
-                if frame.dropped:
-                    continue
-                if cycle > frame.write_hi:
+                if not frame.dropped:
                     words = UNCERTAIN if frame.ambiguous else frame.halo
-                elif cycle <= frame.write_lo:
-                    frame.dropped = True
-                    self._flag(HALO_ERROR, cycle, cycle)
-                else:
-                    raise ScenarioError(f'halo frame ending at {frame.last} against the step at {cycle}')
             halo[side] = words
         slot.frozen = (own, halo)
 
-    def _ready(self, slot, control):
-        if slot.frozen is None:
+    def _ready(self, slot, control, number):
+        if slot.frozen is None or slot.row is None or slot.row.number != number:
             return False
         own, halo = slot.frozen
         if not own:
@@ -737,8 +762,10 @@ class Slice:
 
     def _rows_ready(self):
         if self._pair is None:
-            return False
-        readiness = [self._ready(self._slots[index], self._control) for index in self._pair_slots()]
+            return all(self._complete(self._slots[index], self._control) for index in (0, 1))
+        pair = self._pair
+        readiness = [self._ready(self._slots[pair % 4], self._control, pair),
+                     self._ready(self._slots[(pair + 1) % 4], self._control, _upper(pair))]
         if None in readiness and False not in readiness:
             raise ScenarioError('ROWS_READY depends on a halo frame longer than three words')
         return all(readiness)
@@ -802,14 +829,100 @@ class Slice:
             self._flag(HALO_ERROR, frame.first, frame.last)
         self._buffer[side] = frame
 
+        if _late(frame.row, self._pair):
+            frame.dropped = True
+            self._flag(HALO_ERROR, frame.first, frame.last)
+            return
+        self._place(frame, frame.last)
+
+    def _place(self, frame, cycle):
+        """Schedule the write of a buffered frame if its slot lets it in after `cycle`."""
         index = frame.row % 4
-        row = self._slots[index].row
-        if row is not None and row.number == frame.row:
-            if index in self._pair_slots():
+        slot = self._slots[index]
+        if index in self._pair_slots() or (slot.row is not None and slot.row.number != frame.row):
+            return
+        last = frame.last
+        if (self._pass_start is not None and index in self._pass_slots
+                and cycle <= self._pass_start + PASS_CYCLES - 1):
+            event = self._pass_start + PASS_CYCLES
+            lo, hi = max(last + 1, event), max(last, event) + HALO_EVENT
+        elif cycle > last:
+            lo, hi = cycle + 1, cycle + HALO_EVENT
+        elif slot.row is not None:
+            self._schedule(frame, slot.row)
+            return
+        else:
+            lo, hi = last + 1, last + HALO_SLOW
+        if slot.row is None:
+            # Halo words kept for another row are replaced.
+            for side in SIDES:
+                for other in list(slot.frames[side]):
+                    if other.dropped or other.row == frame.row:
+                        continue
+                    if other.write_hi >= lo:
+                        raise ScenarioError(f'halo frames of rows {other.row} and {frame.row} meet in '
+                                            f'free slot {index}')
+                    slot.frames[side].remove(other)
+        frame.write_lo, frame.write_hi = lo, hi
+        slot.frames[frame.side].append(frame)
+
+    def _recall_frames(self, cycle, slots):
+        """At a step: a buffered frame not yet written is dropped as late, or waits again if its slot changed."""
+        for side in SIDES:
+            frame = self._buffer[side]
+            if frame is None or frame.dropped or (frame.write_hi is not None and cycle > frame.write_hi):
+                continue
+            index = frame.row % 4
+            late = _late(frame.row, self._pair)
+            if not late and index not in slots:
+                continue
+            if frame.write_lo is not None:
+                if frame.write_lo < cycle:
+                    raise ScenarioError(f'halo frame ending at {frame.last} against the step at {cycle}')
+                self._slots[index].frames[side].remove(frame)
+                frame.write_lo = frame.write_hi = None
+            if late:
                 frame.dropped = True
-                self._flag(HALO_ERROR, frame.first, frame.last)
-            else:
-                self._schedule(frame, row)
+                self._flag(HALO_ERROR, cycle, cycle)
+
+    def _wake_frames(self, cycle):
+        for side in SIDES:
+            frame = self._buffer[side]
+            if frame is not None and not frame.dropped and frame.write_lo is None:
+                self._place(frame, cycle)
+
+    def _take_slot(self, slot, row):
+        """A row packet takes a free slot: halo words for its row stay, others are discarded."""
+        for side in SIDES:
+            kept = []
+            for frame in slot.frames[side]:
+                if frame.dropped:
+                    continue
+                if frame.row == row.number:
+                    kept.append(frame)
+                elif frame.write_hi < row.start_lo:
+                    frame.dropped = True
+                    self._flag(HALO_ERROR, row.start_lo, row.start_hi)
+                elif frame.write_lo > row.start_hi:
+                    frame.write_lo = frame.write_hi = None
+                else:
+                    raise ScenarioError(f'halo frame of row {frame.row} against the header of row {row.number}')
+            slot.frames[side] = kept
+        slot.row = row
+
+    def _slot_tag(self, slot):
+        for side in SIDES:
+            for frame in slot.frames[side]:
+                if not frame.dropped:
+                    return frame.row
+        return None
+
+    def _complete(self, slot, control):
+        row = slot.row
+        if row is None or not row.whole or row.cut:
+            return False
+        return all(not control & HALO_ENABLE[side] or any(not frame.dropped for frame in slot.frames[side])
+                   for side in SIDES)
 
     def _schedule(self, frame, row):
         last = frame.last

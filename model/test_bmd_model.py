@@ -4,7 +4,7 @@ from bmd_model import (
     CAL_REFUSED, HALO_E_EN, HALO_ERROR, HALO_W_EN, ROWS_READY, RUN, STREAM_ERROR, STROBE_EARLY,
     UNDERRUN, WINDOW_CLAMP, ScenarioError, Slice, calibration_packet, decode_row, lane_dose,
     lane_field, literal_row_packet, null_packet, pack_word, register_packet, row_packet,
-    row_words, run_row_packet, unpack_word)
+    row_words, run_row_cost, run_row_packet, unpack_word)
 
 ALL_LANES = 0x1111111111111111
 
@@ -146,6 +146,17 @@ class PacketTest(unittest.TestCase):
         self.assertEqual(len(row_packet(1, pixels)), 253)
         self.assertEqual(row_packet(1, pixels)[0][0] >> 60, 2)
 
+    def test_encoder_counts_pixels_not_beats(self):
+        # 110 words alternating at every pixel give 1,760 codes in 220 beats of 8 pixels, and
+        # 142 uniform words give 142 codes of 16 pixels in 18 beats: 238 payload beats, which a
+        # count of beats would pass. The cost is 220 + 17 x 8 + 6 = 362 cycles, so the row goes literal.
+        pixels = [7, 8] * 880 + [5] * 2272
+        beats = run_row_packet(2, pixels)
+        self.assertEqual(len(beats), 1 + 238)
+        self.assertEqual(run_row_cost(beats), 16 * 362)
+        self.assertEqual(row_packet(2, pixels)[0][0] >> 60, 2)
+        self.assertEqual(len(row_packet(2, pixels)), 253)
+
     def test_calibration_and_register_layout(self):
         entry = list(range(16))
         beats = calibration_packet(70, [entry])
@@ -282,6 +293,61 @@ class SliceTest(unittest.TestCase):
         with self.assertRaises(ScenarioError):
             model.strobe(2875, 0, 3)
 
+    def test_late_row_whatever_its_slot(self):
+        model = prepared(grays=(3, 4, 5))
+        self.assertEqual(model.strobe(2200, 0, 0), [spread(3)] * 16)
+        # The source paused before row 3 and the pair moved on to rows 4 and 5. Slots 0 and 1
+        # hold rows 0 and 1, which count as incomplete, and slot 2 is freed with row 2.
+        self.assertEqual(model.strobe(2300, 0, 4), [0] * 16)
+        self.assertEqual(model.status(), bit(UNDERRUN))
+        # Row 3 finds slot 3 free outside the pair and is dropped all the same; rows 6 and 7
+        # fill slots 2 and 3.
+        model.packet(row_packet(3, [9] * 4032), 2400)
+        model.packet(row_packet(6, [10] * 4032), 2700)
+        model.packet(row_packet(7, [11] * 4032), 3000)
+        self.assertEqual(model.frames_out('w')[3:], [(3, 0, 0), (6, spread(10), spread(10)),
+                                                    (7, spread(11), spread(11))])
+        self.assertEqual(model.strobe(3400, 0, 6), [spread(10)] * 16)
+        self.assertEqual(model.status(), bit(UNDERRUN) | bit(ROWS_READY))
+
+    def test_pair_slot_with_another_row_counts_incomplete(self):
+        model = prepared()
+        self.assertEqual(model.status(), bit(ROWS_READY))
+        self.assertEqual(model.strobe(2500, 0, 0), [spread(3)] * 16)
+        # Slots 0 and 1 hold complete rows 0 and 1, not rows 4 and 5
+        self.assertEqual(model.strobe(2600, 0, 4), [0] * 16)
+        self.assertEqual(model.status(), bit(UNDERRUN))
+
+    def test_rows_ready_before_the_first_strobe(self):
+        self.assertEqual(prepared(grays=(3,)).status(), 0)
+        model = prepared(grays=(3, 4))
+        self.assertEqual(model.status(), bit(ROWS_READY))
+        self.assertEqual(model.strobe(1700, 0, 0), [spread(3)] * 16)
+        self.assertEqual(model.status(), bit(ROWS_READY))
+        # Rows 4 and 5 in slots 0 and 1 also count before the first strobe
+        other = prepared(grays=())
+        other.packet(row_packet(4, [3] * 4032), 1000)
+        other.packet(row_packet(5, [3] * 4032), 1400)
+        self.assertEqual(other.status(), bit(ROWS_READY))
+
+    def test_early_strobe_keeps_the_slot_until_the_pass_ends(self):
+        # fy = 15 weighs the upper row 15 to 1
+        model = prepared(base=2, step=0, field=lane_field(128, 15, 0), grays=(3, 4, 5, 6, 7))
+        # Row 4 is offered at 2,600 and waits for slot 0, which the pass of 2,595 reads
+        self.assertEqual(model.strobe(2595, 0, 0), [spread(4)] * 16)
+        self.assertIsNone(model.strobe(2605, 0, 1))
+        self.assertEqual(model.status() & bit(STROBE_EARLY), bit(STROBE_EARLY))
+        self.assertEqual(model.strobe(2700, 0, 2), [spread(6)] * 16)
+        # Row 4 starts when the pass has ended, at 2,611 to 2,615, and counts from 2,615 + 272
+        with self.assertRaises(ScenarioError):
+            model.strobe(2886, 0, 3)
+        model = prepared(base=2, step=0, field=lane_field(128, 15, 0), grays=(3, 4, 5, 6, 7))
+        model.strobe(2595, 0, 0)
+        model.strobe(2605, 0, 1)
+        model.strobe(2700, 0, 2)
+        # Rows 3 and 4: v = 16 x 6 + 15 x 16 x 7 = 1,776, P = 227,328, dose 7
+        self.assertEqual(model.strobe(2887, 0, 3), [spread(7)] * 16)
+
     def test_cal_refused(self):
         model = prepared()
         model.packet(calibration_packet(0, [[lane_field(255, 0, 0)] * 16]), 2000)
@@ -410,12 +476,37 @@ class HaloTest(unittest.TestCase):
         model.halo_in('w', 2000, [5, 0])
         self.assertEqual(model.status(), bit(HALO_ERROR))
 
-        other = prepared(control=RUN | HALO_W_EN, grays=(3, 4))
-        # Row 6 is not in slot 2, so its frame waits, and the frame of row 7 drops it
+        other = prepared(control=RUN | HALO_W_EN, grays=(3, 4, 5))
+        # Slot 2 holds row 2, so the frame of row 6 waits, and the frame of row 7 drops it
         other.halo_in('w', 2000, halo_frame(6, 1, 1))
         self.assertEqual(other.status(), 0)
         other.halo_in('w', 2010, halo_frame(7, 1, 1))
         self.assertEqual(other.status(), bit(HALO_ERROR))
+
+    def test_frame_ahead_of_its_row_is_kept(self):
+        def run(frame_rows):
+            # W = 254 reads the east halo words alone
+            model = prepared(control=RUN | HALO_E_EN, base=254, step=0, grays=(3, 4))
+            for offset, row in enumerate(frame_rows):
+                model.halo_in('e', 800 + 10 * offset, halo_frame(row, spread(9), spread(9)))
+            return model
+
+        # The neighbour is a row ahead: both frames land in free slots before the rows come
+        model = run((0, 1))
+        self.assertEqual(model.strobe(1700, 0, 0), [spread(9)] * 16)
+        self.assertEqual(model.status(), bit(ROWS_READY))
+        # The words kept for row 4 are discarded when row 0 takes slot 0
+        model = run((4, 1))
+        self.assertEqual(model.strobe(1700, 0, 0), [0] * 16)
+        self.assertEqual(model.status(), bit(UNDERRUN) | bit(HALO_ERROR))
+
+    def test_waiting_frame_made_late_by_a_step(self):
+        model = prepared(control=RUN | HALO_E_EN, grays=(3, 4, 5))
+        # Slot 2 holds row 2, so the frame of row 6 waits until the step to rows 5 and 6 drops it
+        model.halo_in('e', 2000, halo_frame(6, 1, 1))
+        self.assertEqual(model.status(), 0)
+        model.strobe(2300, 0, 5)
+        self.assertEqual(model.status(), bit(UNDERRUN) | bit(HALO_ERROR))
 
     def test_frames_out_one_per_row_and_side(self):
         model = prepared()
