@@ -27,7 +27,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=reset", "+test=errors", "+test=halo", "+test=chain", "+test=gaps", "+test=arith"]
+    "plusargs": ["+test=workload", "+test=reset", "+test=errors", "+test=halo", "+test=chain", "+test=gaps", "+test=arith",
+                 "+test=late", "+test=ahead", "+test=startup", "+test=early"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bmd_model.py",

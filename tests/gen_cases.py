@@ -157,8 +157,9 @@ class Case:
     def write(self, address, data, at=None):
         return self.send(model.register_packet(address, data), at=at, note=f"write {address}")
 
-    def strobe(self, cycle, pass_index, row_slot, pair_row=None):
-        self.strobes.append((cycle, pass_index & 3, row_slot & 3))
+    def strobe(self, cycle, pass_index, pair, pair_row=None):
+        """A strobe naming the pair of rows `pair` and `pair` + 1. `pair_row` marks it as that pair's first step."""
+        self.strobes.append((cycle, pass_index & 3, pair & 0xFFFF))
         if pair_row is not None:
             self.pair_start.setdefault(pair_row, cycle)
 
@@ -250,8 +251,8 @@ class Case:
         for side in "we":
             for first, words in self.halo[side]:
                 events.append((first, 3, len(events), "halo", (side, first, words)))
-        for cycle, pass_index, row_slot in self.strobes:
-            events.append((cycle, 4, len(events), "strobe", (cycle, pass_index, row_slot)))
+        for cycle, pass_index, pair in self.strobes:
+            events.append((cycle, 4, len(events), "strobe", (cycle, pass_index, pair)))
         events.sort(key=lambda event: event[:3])
 
         # Frames out are collected only where no queued packet can still meet
@@ -319,7 +320,7 @@ class Case:
         strobes = sorted(self.strobes)
         for earlier, later in zip(strobes, strobes[1:]):
             assert earlier[0] < later[0], f"{self.name}: two strobes in cycle {later[0]}"
-        files["chain"] = [(cycle << 32) | (pass_index << 2) | row_slot for cycle, pass_index, row_slot in strobes]
+        files["chain"] = [(cycle << 32) | (pass_index << 16) | pair for cycle, pass_index, pair in strobes]
 
         blocks = {}
         pass_entries = []
@@ -533,6 +534,9 @@ def workload():
     images[24] = worst_row(0, 15)
     images[25] = worst_row(3, 12)
     images[31] = random_row(rng)
+    # 110 words alternating at every pixel, then 142 uniform words: 238 beats
+    # run-coded but 362 cycles to decode, so the encoder sends it literal
+    images[20] = [7, 8] * 880 + [5] * 2272
 
     # Rows 0 to 3 go in before the first strobe, then one row per step.
     # Row n may start once row n-4 has left the read pair, at step n-3.
@@ -564,17 +568,18 @@ def reset_test():
     images = {row: run_row(rng, 4, 16) for row in range(8)}
 
     # Reset alone, then a strobe, a frame and a beat in the first cycle after
-    # it. The strobe names slots 2 and 3, so row 2 is late. The frame is
-    # ignored because the halo enables are 0 after a reset.
+    # it. The strobe names rows 65,534 and 65,535 in slots 2 and 3, so row
+    # 65,535 is late while rows 0 and 1 are not. The frame is ignored because
+    # the halo enables are 0 after a reset.
     ready = case.reset(0, 8)
-    case.strobe(ready + 1, 0, 2)
+    case.strobe(ready + 1, 0, 65534)
     case.frame("w", ready + 1, 0, neighbours.of(0)["w"])
     bring_up(case, control, bases, 16, calibration(rng), at=ready + 1)
     case.row(0, images[0])
     case.row(1, images[1])
     case.frames(neighbours, 0, west=case.row_late[0] + 30, east=case.row_late[0] + 20)
     case.frames(neighbours, 1, west=case.row_late[1] + 30, east=case.row_late[1] + 20)
-    case.row(2, images[2], note="late row 2")
+    case.row(65535, images[2], note="late row 65535")
     case.clear_status(case.stream_free + SETTLE)
 
     # Passes from here on
@@ -602,9 +607,9 @@ def reset_test():
     case.row(4, images[4])
     case.frames(neighbours, 4, west=case.row_late[4] + 40, east=case.row_late[4] + 10)
 
-    # A header of row 6 is late as well: its slot is in the read pair and
-    # free, though the slot beside it holds row 3 and the slot's last row was 2
-    case.row_beats(6, [((1 << 60) | 6, True)], note="late row 6 without payload")
+    # A header of row 65,534 is late as well: its slot is in the read pair
+    # and free, and its number lies four below the slot's last row across the wrap
+    case.row_beats(65534, [((1 << 60) | 65534, True)], note="late row 65534 without payload")
     pause = case.mid(case.quiet() + model.FLAG_LAG + 2)
     assert pause + SETTLE < case.step_cycle(3)
     case.checkpoint(pause)
@@ -754,8 +759,8 @@ def errors_test():
     case.clear_status(case.quiet() + SETTLE)
     assert case.quiet() + 200 < strobes[-1]
 
-    # Row 11 is cut when the read pair steps onto its slot, and the pair
-    # steps off again a pass later, long before beat 251 can be taken. The
+    # Row 11 is cut when the read pair steps on to rows 10 and 11, and the
+    # pair steps off its slot a pass later, long before beat 251 can be taken. The
     # rest of the row stays dropped, so its east frame carries zero words,
     # and its words 2 and 3 are zero pixels. The model cannot tell which
     # words a cut row wrote, so it gets a header without payload instead,
@@ -768,7 +773,7 @@ def errors_test():
     cut = next(cycle for cycle in tail if cycle > case.row_late[11] + model.STEP_GUARD + 8)
     assert cut + 16 + 8 < case.row_start[11] + 240
     for cycle in tail:
-        case.strobe(cycle, len(case.strobes), 9 if cycle < cut else 2 if cycle == cut else 1)
+        case.strobe(cycle, len(case.strobes), 9 if cycle < cut else 10 if cycle == cut else 12)
     assert case.quiet() + 8 < tail[-1]
 
     case.end_cycle = tail[-1] + 40
@@ -870,11 +875,12 @@ def chain_test():
     control = RUN | HALO_W_EN
     images = {row: run_row(rng, 5, 16) for row in range(12)}
 
-    # The chain runs from the first cycle after reset. Pair 2 is named while
-    # rows 0 and 1 load, and the step to pair 0 comes while RUN is still 0.
+    # The chain runs from the first cycle after reset. Pair 65,534 (slots 2
+    # and 3) is named while rows 0 and 1 load, and the step to pair 0 comes
+    # while RUN is still 0.
     # A strobe is missed before pair 2 and before pair 4, which skips pair 3.
     ready = case.reset(0, 8)
-    plan = [(2, 80), (0, 24), (1, 24), (None, 1), (2, 24), (None, 1), (4, 24), (5, 24), (6, 24), (7, 20),
+    plan = [(65534, 80), (0, 24), (1, 24), (None, 1), (2, 24), (None, 1), (4, 24), (5, 24), (6, 24), (7, 20),
             (8, 24), (9, 12)]
     cycle = ready + 1
     for pair, count in plan:
@@ -914,7 +920,7 @@ def chain_test():
     for row in (8, 9, 10):
         case.frames(neighbours, row, west=case.row_start[row] + 50, east=case.row_start[row] + 12)
 
-    pairs = (2, 0, 1, 4, 5, 6, 7, 8, 9)
+    pairs = (65534, 0, 1, 4, 5, 6, 7, 8, 9)
     for pair, following in zip(pairs, pairs[1:] + (None,)):
         case.settled_checkpoint(case.step_cycle(pair) + 16, case.step_cycle(following) if following else strobes[-1])
     case.end_cycle = strobes[-1] + 40
@@ -941,7 +947,7 @@ def gaps_test():
     cycle = align(case.row_done[number(3)] + 8)
     gaps = [16, 17, 40] + [rng.choice([16, 17, 18, 20, 23, 29, 33, 39, 40]) for _ in range(10 * pairs)]
     for index in range(10 * pairs):
-        case.strobe(cycle, index % 4, index // 10, pair_row=index // 10)
+        case.strobe(cycle, index % 4, number(index // 10), pair_row=index // 10)
         cycle += gaps[index]
 
     # A new window base for one pass after each row, and a new step once
@@ -1036,7 +1042,214 @@ def arith_test():
     return case
 
 
-TESTS = [workload, reset_test, errors_test, halo_test, chain_test, gaps_test, arith_test]
+class Chain:
+    """Strobes every 16 cycles from `first`, each pair held for as many passes as asked."""
+
+    def __init__(self, case, first):
+        self.case = case
+        self.cycle = first
+
+    def hold(self, pair, count):
+        for _ in range(count):
+            self.case.strobe(self.cycle, len(self.case.strobes), pair, pair_row=pair)
+            self.cycle += PASS_CYCLES
+        return self.cycle
+
+    def until(self, pair, cycle):
+        """Hold `pair` until the first strobe after `cycle`, which is left to the next pair."""
+        self.hold(pair, max(1, (cycle - self.cycle) // PASS_CYCLES + 1))
+        return self.cycle
+
+
+def late_test():
+    case = Case("late", seed=8)
+    rng = case.rng
+    neighbours = Neighbours(rng)
+    control = RUN | HALO_W_EN | HALO_E_EN
+    images = {row: run_row(rng, 4, 16) for row in range(24)}
+
+    def frames(row):
+        case.frames(neighbours, row, west=case.row_late[row] + 40, east=case.row_late[row] + 12)
+
+    case.reset(0, 8)
+    bring_up(case, control, [0, 5, 9, 14], 16, calibration(rng), at=9)
+    for row in range(3):
+        case.row(row, images[row])
+        frames(row)
+
+    # The source pauses before row 3 while the pair steps on to rows 4 and 5
+    chain = Chain(case, align(case.row_done[2] + 8))
+    for pair in range(4):
+        chain.hold(pair, 2)
+    chain.hold(4, 1)
+
+    # Rows 3 to 5 are late and dropped whatever their slot, and so are the
+    # neighbours' frames for them. Rows 6 and 7 fill slots 2 and 3, so the
+    # pair of rows 6 and 7 reads them and not row 3.
+    case.row(3, images[3], at=case.step_cycle(4) + 8, note="late row 3")
+    for row in (4, 5, 6, 7):
+        case.row(row, images[row], note=f"row {row} after the pause")
+    for row in range(3, 8):
+        frames(row)
+    step = chain.until(4, case.row_late[7] + SETTLE)
+    case.row(8, images[8], after=step)
+    frames(8)
+    step = chain.until(5, case.row_done[7] + SETTLE)
+    case.clear_status(step + 16 * 4)
+    for pair in range(6, 11):
+        if pair < 10:
+            case.row(pair + 3, images[pair + 3], after=step)
+            frames(pair + 3)
+        step = chain.hold(pair, 24 if pair == 10 else 16)
+
+    # Local reset for 400 cycles in pair 10, while the chain steps on to
+    # pair 12. The source then sends rows 11 to 13 again, which are late, and
+    # the neighbours send frames for rows that the pair has passed.
+    low = case.step_cycle(10) + 16 * 17 + 5
+    ready = case.reset(low, 400)
+    chain.hold(11, 12)
+    chain.hold(12, 8)
+    assert case.step_cycle(12) < ready
+    bring_up(case, control, [0, 5, 9, 14], 16, None, at=ready + 1)
+    case.row(11, images[11], at=case.mid(case.quiet() + 8), note="late row 11 after reset")
+    for row in (12, 13, 14, 15):
+        case.row(row, images[row], note=f"row {row} after reset")
+    for row in range(11, 16):
+        frames(row)
+    step = chain.until(12, case.row_late[15] + SETTLE)
+    case.row(16, images[16], after=step)
+    frames(16)
+    step = chain.until(13, case.row_done[15] + SETTLE)
+    case.clear_status(step + 16 * 4)
+    step = chain.hold(14, 16)
+    case.row(17, images[17], after=step)
+    frames(17)
+    chain.until(15, case.row_done[17] + SETTLE)
+    last = chain.hold(16, 8)
+
+    case.end_cycle = last + 40
+    case.checkpoint(last + 36)
+    return case
+
+
+def ahead_test():
+    case = Case("ahead", seed=9)
+    rng = case.rng
+    neighbours = Neighbours(rng)
+    control = RUN | HALO_W_EN | HALO_E_EN
+    images = {row: run_row(rng, 4, 16) for row in range(16)}
+
+    # Both neighbours are a row ahead at start-up: their frames for rows 0
+    # to 3 come before our own rows, one after the other, and land in the
+    # free slots
+    ready = case.reset(0, 8)
+    bring_up(case, control, [0, 5, 9, 14], 16, calibration(rng), at=ready + 1)
+    early = case.quiet() + 4
+    for row in range(4):
+        case.frames(neighbours, row, east=early + 8 * row, west=early + 4 + 8 * row)
+    for row in range(4):
+        case.row(row, images[row], at=early + 60 if row == 0 else None)
+
+    # Then pairs last 24 passes and both neighbours stay a row ahead. The
+    # east frame for row n comes 20 cycles after the step to pair n-3 has
+    # freed slot n, so the frames for rows n and n+1 are both in before our
+    # row n starts, 60 cycles after the step to pair n-2. The west frame
+    # does the same for even rows, and comes after our row has finished for
+    # odd rows.
+    chain = Chain(case, align(case.row_done[3] + 8))
+    chain.hold(0, 24)
+    for pair in range(1, 11):
+        step = chain.cycle
+        # For pairs 5 and 8 the east frame comes 40 cycles before the step
+        # and waits in the buffer until the step frees its slot
+        east = step - 40 if pair in (5, 8) else step + 20
+        case.frames(neighbours, pair + 3, east=east, west=step + 30 if pair % 2 else None)
+        if pair >= 2:
+            case.row(pair + 2, images[pair + 2], at=step + 60)
+            if pair % 2:
+                case.frames(neighbours, pair + 2, west=case.row_done[pair + 2] + 8)
+        chain.hold(pair, 24)
+    last = chain.hold(11, 8)
+
+    case.end_cycle = last + 40
+    case.checkpoint(last + 36)
+    return case
+
+
+def startup_test():
+    case = Case("startup", seed=10)
+    rng = case.rng
+    neighbours = Neighbours(rng)
+    control = RUN | HALO_W_EN | HALO_E_EN
+    images = {row: run_row(rng, 4, 16) for row in range(4)}
+
+    # Rows 0 and 1 go in with no strobe yet. ROWS_READY stays 0 until row 1
+    # and both its frames are in, then rises before the first strobe.
+    ready = case.reset(0, 8)
+    bring_up(case, control, [0, 5, 9, 14], 16, calibration(rng), at=ready + 1)
+    case.row(0, images[0])
+    case.frames(neighbours, 0, west=case.row_late[0] + 30, east=case.row_late[0] + 12)
+    case.checkpoint(case.row_done[0] + model.FLAG_LAG + 4)
+    case.row(1, images[1], at=case.row_done[0] + 40)
+    case.frames(neighbours, 1, west=case.row_late[1] + 30)
+    case.checkpoint(case.row_done[1] + model.FLAG_LAG + 4)
+    east = case.row_done[1] + 40
+    case.frames(neighbours, 1, east=east)
+    case.checkpoint(east + 20)
+
+    # The first strobe names rows 0 and 1 and gives a normal pass
+    chain = Chain(case, align(east + 60))
+    step = chain.cycle
+    case.checkpoint(step - 8)
+    chain.hold(0, 8)
+    case.row(2, images[2], at=step + 8)
+    case.frames(neighbours, 2, west=case.row_late[2] + 30, east=case.row_late[2] + 12)
+    chain.until(0, case.row_done[2] + SETTLE)
+    last = chain.hold(1, 8)
+
+    case.end_cycle = last + 40
+    case.checkpoint(last + 36)
+    return case
+
+
+def early_test():
+    case = Case("early", seed=11)
+    rng = case.rng
+    neighbours = Neighbours(rng)
+    control = RUN | HALO_W_EN | HALO_E_EN
+    images = {row: random_row(rng) for row in range(6)}
+
+    # Every pass reads words 2 and 3, the first two that a row packet writes
+    ready = case.reset(0, 8)
+    bring_up(case, control, [2, 2, 2, 2], 0, calibration(rng), at=ready + 1)
+    for row in range(4):
+        case.row(row, images[row])
+        case.frames(neighbours, row, west=case.row_late[row] + 30, east=case.row_late[row] + 12)
+
+    # Row 4 waits for slot 0 while the pass reads rows 0 and 1. A strobe 10
+    # cycles into the last pass of pair 0 moves the pair on, and row 4 must
+    # be written after that pass's last read.
+    chain = Chain(case, align(case.row_done[3] + 8))
+    chain.hold(0, 4)
+    case.row(4, images[4], at=chain.cycle - 16 * 2, after=chain.cycle + 16)
+    chain.hold(0, 1)
+    case.strobe(chain.cycle - 16 + 10, 1, 1)
+    chain.cycle += 10
+    chain.hold(1, 8)
+    case.frames(neighbours, 4, west=case.row_late[4] + 30, east=case.row_late[4] + 12)
+    case.row(5, images[5], after=chain.cycle)
+    case.frames(neighbours, 5, west=case.row_late[5] + 30, east=case.row_late[5] + 12)
+    chain.until(2, case.row_done[4] + SETTLE)
+    chain.until(3, case.row_done[5] + SETTLE)
+    last = chain.hold(4, 8)
+
+    case.end_cycle = last + 40
+    case.checkpoint(last + 36)
+    return case
+
+
+TESTS = [workload, reset_test, errors_test, halo_test, chain_test, gaps_test, arith_test, late_test, ahead_test,
+         startup_test, early_test]
 
 
 def generate(folder):
