@@ -1217,7 +1217,7 @@ def early_test():
     rng = case.rng
     neighbours = Neighbours(rng)
     control = RUN | HALO_W_EN | HALO_E_EN
-    images = {row: random_row(rng) for row in range(6)}
+    images = {row: random_row(rng) for row in range(7)}
 
     # Every pass reads words 2 and 3, the first two that a row packet writes
     ready = case.reset(0, 8)
@@ -1235,13 +1235,23 @@ def early_test():
     chain.hold(0, 1)
     case.strobe(chain.cycle - 16 + 10, 1, 1)
     chain.cycle += 10
-    chain.hold(1, 8)
+    step = chain.hold(1, 8)
     case.frames(neighbours, 4, west=case.row_late[4] + 30, east=case.row_late[4] + 12)
-    case.row(5, images[5], after=chain.cycle)
+    case.row(5, images[5], after=step)
     case.frames(neighbours, 5, west=case.row_late[5] + 30, east=case.row_late[5] + 12)
-    chain.until(2, case.row_done[4] + SETTLE)
+
+    # The same for row 6 and slot 2 with the strobe 3 cycles into the pass.
+    # A header takes about 8 cycles to reach its word 2, so only a strobe this
+    # early shows a write under the pass in the doses.
+    chain.until(2, case.stream_late + SETTLE)
+    case.row(6, images[6], at=chain.cycle - 16 * 2, after=chain.cycle + 16)
+    chain.hold(2, 1)
+    case.strobe(chain.cycle - 16 + 3, 3, 3)
+    chain.cycle += 3
     chain.until(3, case.row_done[5] + SETTLE)
-    last = chain.hold(4, 8)
+    case.frames(neighbours, 6, west=case.row_late[6] + 30, east=case.row_late[6] + 12)
+    chain.until(4, case.row_done[6] + SETTLE)
+    last = chain.hold(5, 8)
 
     case.end_cycle = last + 40
     case.checkpoint(last + 36)
