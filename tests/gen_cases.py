@@ -1141,12 +1141,14 @@ def ahead_test():
 
     # Both neighbours are a row ahead at start-up: their frames for rows 0
     # to 3 come before our own rows, one after the other, and land in the
-    # free slots
+    # free slots. The west frame comes first for even rows.
     ready = case.reset(0, 8)
     bring_up(case, control, [0, 5, 9, 14], 16, calibration(rng), at=ready + 1)
     early = case.quiet() + 4
     for row in range(4):
-        case.frames(neighbours, row, east=early + 8 * row, west=early + 4 + 8 * row)
+        first, second = early + 8 * row, early + 4 + 8 * row
+        case.frames(neighbours, row, east=second if row % 2 == 0 else first,
+                    west=first if row % 2 == 0 else second)
     for row in range(4):
         case.row(row, images[row], at=early + 60 if row == 0 else None)
 
@@ -1156,18 +1158,34 @@ def ahead_test():
     # row n starts, 60 cycles after the step to pair n-2. The west frame
     # does the same for even rows, and comes after our row has finished for
     # odd rows.
+    #
+    # For rows 10 and 12 the east neighbour first sends a frame tagged four
+    # rows on into the free slot, and the right one after our row. For row
+    # 10 the west frame then replaces those words without a flag. For row 12
+    # the west frame comes late as well, so our row 12 discards them and
+    # sets HALO_ERROR.
     chain = Chain(case, align(case.row_done[3] + 8))
     chain.hold(0, 24)
+    wrong = (10, 12)
     for pair in range(1, 11):
         step = chain.cycle
+        row = pair + 3
         # For pairs 5 and 8 the east frame comes 40 cycles before the step
         # and waits in the buffer until the step frees its slot
         east = step - 40 if pair in (5, 8) else step + 20
-        case.frames(neighbours, pair + 3, east=east, west=step + 30 if pair % 2 else None)
+        if row in wrong:
+            case.frame("e", east, row + 4, neighbours.of(row + 4)["e"])
+            east = None
+        ahead = row % 2 == 0 and row != 12
+        case.frames(neighbours, row, east=east, west=step + 30 if ahead else None)
+        if pair == 7:
+            case.checkpoint(step - 20)
         if pair >= 2:
-            case.row(pair + 2, images[pair + 2], at=step + 60)
-            if pair % 2:
-                case.frames(neighbours, pair + 2, west=case.row_done[pair + 2] + 8)
+            ours = pair + 2
+            case.row(ours, images[ours], at=step + 60)
+            done = case.row_done[ours] + 8
+            case.frames(neighbours, ours, west=done if ours % 2 or ours == 12 else None,
+                        east=done if ours in wrong else None)
         chain.hold(pair, 24)
     last = chain.hold(11, 8)
 
