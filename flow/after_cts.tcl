@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Each macro clock pin joins the leaf net of the free-running register nearest to it, so that the
 # macro and the registers at its pins share a leaf buffer. Gated leaves are passed over.
 set free_nets {}
-set queue [list [$block findNet clock_south_tap_net] [$block findNet clock_north_tap_net]]
+set queue [lmap name {clock_base_tap_net clock_south_tap_net clock_north_tap_net} {$block findNet $name}]
 while {[llength $queue]} {
   set queue [lassign $queue net]
   lappend free_nets $net
@@ -41,6 +41,9 @@ if {![llength $free_flops]} {
   utl::error FLW 920 "No free-running register found below the clock taps."
 }
 
+# A leaf takes one macro at most. Two calibration macros on one leaf put 50 um of wire and both
+# clock pins on its buffer, which clocked them 27 ps after every other pin.
+set macro_leaves {}
 foreach name $::bmd_macro_clocks {
   set pin [[$block findInst $name] findITerm clk]
   lassign [pin_centre $pin] x y
@@ -48,6 +51,7 @@ foreach name $::bmd_macro_clocks {
   set best_distance 0
   foreach flop $free_flops {
     lassign $flop net flop_x flop_y
+    if {$net in $macro_leaves} continue
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -55,6 +59,7 @@ foreach name $::bmd_macro_clocks {
     }
   }
   $pin connect $best
+  lappend macro_leaves $best
   utl::info FLW 921 [format "%s/clk on %s, %.1f um from its register." $name [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }
@@ -98,10 +103,12 @@ proc root_arrivals {} {
 set means [root_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set step 16.0
+# A delay buffer adds about 17 ps at SS. The count rounds down, so that no root ends later than
+# the latest one.
+set step 17.0
 set chain 0
 dict for {root mean} $means {
-  set count [expr {int(($latest - $mean) / $step + 0.5)}]
+  set count [expr {int(($latest - $mean) / $step)}]
   utl::info FLW 923 [format "Root %s at %.1f ps, %d delay buffers." $root $mean $count]
   if {!$count || $root eq ""} continue
   set driver ""

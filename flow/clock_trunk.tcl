@@ -88,6 +88,28 @@ proc sinks_of {net} {
   return $sinks
 }
 
+# The south half holds seven times the free-running registers of the north one, which gave its
+# tree a level more. Its lower half by count gets a tap of its own, at the middle of its registers
+# and on the same branch, so that both south subtrees are as deep as the north one.
+set south_heights {}
+foreach pin [sinks_of $clock_net] {
+  set inst [$pin getInst]
+  if {[string match "ICG*" [[$inst getMaster] getName]] || [$inst getName] eq "clock_trunk_0"} continue
+  set y [lindex [$inst getLocation] 1]
+  if {$y < $split_y} {
+    lappend south_heights $y
+  }
+}
+set south_heights [lsort -integer $south_heights]
+set base_limit [lindex $south_heights [expr {[llength $south_heights] / 2}]]
+set base_y [lindex $south_heights [expr {[llength $south_heights] / 4}]]
+set tap [place_buffer clock_base_tap $tap_master $trunk_x $base_y]
+[$tap findITerm A] connect $source
+dict set tap_nets base [drive_net $tap clock_base_tap_net]
+utl::info FLW 914 [format "Base tap at %.1f um for %d registers below %.1f um." \
+  [expr {double($base_y - [$core yMin]) / $dbu}] [expr {[llength $south_heights] / 2}] \
+  [expr {double($base_limit - [$core yMin]) / $dbu}]]
+
 set gated_nets {}
 foreach pin [sinks_of $clock_net] {
   set inst [$pin getInst]
@@ -107,7 +129,7 @@ foreach pin [sinks_of $clock_net] {
     lappend gated_nets [$gated getName]
     utl::info FLW 912 "[$inst getName]: [llength $heights] registers, tap on the $side branch."
   } else {
-    set side [expr {$y < $split_y ? "south" : "north"}]
+    set side [expr {$y < $base_limit ? "base" : $y < $split_y ? "south" : "north"}]
     $pin disconnect
     $pin connect [dict get $tap_nets $side]
   }
