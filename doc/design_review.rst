@@ -95,7 +95,7 @@ DR-15 to DR-19 came from a second review of the plan, which worked cases through
      - The chain carries the lower row's full number (``slot_w_row[15:0]``). A row at or below the pair's upper row is dropped as late whatever its slot, a slot of the pair counts as complete only with its own row, and a strobe frees every slot outside the pair that holds an older row.
      - ``late`` (a source that pauses and one that resumes after a local reset, both drained until they catch up).
    * - DR-16
-     - A run-coded row of 110 words that alternate at every pixel and 142 uniform words has 239 beats, so it passes a count of beats, but decoding takes about 362 cycles against 256.
+     - A run-coded row of 110 words that alternate at every pixel and 142 uniform words has 238 payload beats, so it passes a count of beats, but decoding takes about 362 cycles against 256.
      - high
      - Already handled by DR-14: the encoder's cost of this row is 362, above 252, so the row goes literal.
      - The reference model's unit test on this row, and ``workload`` (such rows in the stream, no underrun).

@@ -277,7 +277,7 @@ Status flags
      - A halo frame dropped (see Halo frames).
    * - 6
      - ``ROWS_READY``
-     - Not sticky: 1 while both slots of the read pair count as complete. Between reset and the first strobe, 1 while slots 0 and 1 hold complete rows.
+     - Not sticky: 1 while both slots of the read pair count as complete. Between reset and the first strobe, 1 while slots 0 and 1 hold complete rows, whatever their numbers.
 
 Flags 0 to 5 stay set until a ``STATUS`` write clears them or a reset. A flag is on the pins at most 8 cycles after its event. When an event and a clear of the same flag meet in one cycle, the flag stays set.
 
@@ -325,7 +325,7 @@ A row packet for row n goes to slot s = n mod 4. While its header waits, the rul
 
 So a source that fell behind has its late rows dropped at the stream's rate until it catches up, and a row is never written into a slot where the read pair would take it for the row four later.
 
-If slot s enters the read pair while row n is still filling it, the rest of the packet is dropped and the row stays incomplete. Which words were written before the cut depends on the decoding time, so the halo frames of such a row carry the words written by then.
+If slot s enters the read pair, or a step frees it, while row n is still filling it, the rest of the packet is dropped and the row stays incomplete. Which words were written before the cut depends on the decoding time, so the halo frames of such a row carry the words written by then.
 
 The block takes at most one beat per cycle and writes at most one word per cycle, so a beat of run codes costs one cycle or, when its codes give more than 16 pixels, one cycle per 16 pixels. The encoder must therefore count each payload beat of a run-coded row as the larger of 1 and its pixels divided by 16, and send the row run-coded only if that count is at most 252, and literal otherwise. When the stream never runs empty and the slot is free, a row that keeps to this rule takes the stream for at most 256 cycles, header included, so the next packet's header is accepted at most 256 cycles after this one's. Its last word is written within 270 cycles of its header's acceptance, or of the previous row's last word if that comes later.
 
@@ -347,7 +347,7 @@ A word that the row did not provide (a dropped or short packet) is sent as zero,
 Frames in
 ---------
 
-A frame from the west is written as words 0 and 1 of row n, and one from the east as words 254 and 255. A frame on a side whose halo enable is 0 is ignored. The block buffers one frame per side. A buffered frame is written once slot n mod 4 is outside the read pair, is not read by a running pass, and is free or holds row n. That happens at most 8 cycles after its last word, or after the event that makes the slot so, whichever is later. Its words go into the row macros in cycles when the decompressor writes the other macro of that slot or none of them. A free slot keeps the halo words with their row number n, and row n's packet keeps them when it takes the slot later, so a frame from a neighbour that is a row ahead is not lost. A frame for a free slot that keeps halo words for another row replaces them.
+A frame from the west is written as words 0 and 1 of row n, and one from the east as words 254 and 255. A frame on a side whose halo enable is 0 is ignored. The block buffers one frame per side. A buffered frame is written once slot n mod 4 is outside the read pair, is not read by a running pass, and is free or holds row n. That happens at most 8 cycles after its last word, or after the event that makes the slot so, whichever is later. Its words go into the row macros in cycles when the decompressor writes the other macro of that slot or none of them. A free slot keeps the halo words with their row number n, and row n's packet keeps them when it takes the slot later, so a frame from a neighbour that is a row ahead is not lost. A frame for a free slot that keeps halo words for another row replaces them, and the other side's words in that slot are discarded without a flag.
 
 A frame is dropped and ``HALO_ERROR`` is set when:
 
