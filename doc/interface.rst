@@ -277,7 +277,7 @@ Status flags
      - A halo frame dropped (see Halo frames).
    * - 6
      - ``ROWS_READY``
-     - Not sticky: 1 while both slots of the read pair count as complete. Between reset and the first strobe, 1 while slots 0 and 1 hold complete rows, whatever their numbers.
+     - Not sticky: 1 while both slots of the read pair count as complete. Between reset and the first strobe, 1 while slots 0 and 1 hold complete rows, whatever their numbers. It follows the slots and the read pair within 3 cycles.
 
 Flags 0 to 5 stay set until a ``STATUS`` write clears them or a reset. A flag is on the pins at most 8 cycles after its event. When an event and a clear of the same flag meet in one cycle, the flag stays set.
 

@@ -92,7 +92,7 @@ Each macro does one access a cycle, with address, data and enables registered at
 Pass pipeline
 =============
 
-A strobe in cycle t is taken into the west chain registers at the end of cycle t. In cycle t+1 the sequencer samples ``RUN``, the halo enables, ``WINDOW_BASE[p]`` and ``WINDOW_STEP``, checks that both slots of the read pair are complete, and issues pass cycle 0. Pass cycle c is issued in cycle t+1+c with calibration address 16p + c and window word W = ``WINDOW_BASE[p]`` + c × ``WINDOW_STEP``, computed without wrap and clamped at 254. The issue loads the macro pin registers.
+A strobe in cycle t is taken into the west chain registers at the end of cycle t. In cycle t+1 the sequencer samples ``RUN``, the halo enables, ``WINDOW_BASE[p]`` and ``WINDOW_STEP``, takes each slot's complete bit, registered with the check of its own row, and issues pass cycle 0. The bits are applied to the zero pipeline in cycle t+2, so the dose timing is unchanged. Pass cycle c is issued in cycle t+1+c with calibration address 16p + c and window word W = ``WINDOW_BASE[p]`` + c × ``WINDOW_STEP``, computed without wrap and clamped at 254. The issue loads the macro pin registers.
 
 A control pipeline of valid, first and zero bits runs beside the data, so the latency is fixed and nothing stalls between the strobe and the last dose word. Stage k below is loaded at the edge that ends cycle t+2+c+k.
 
@@ -215,7 +215,7 @@ Each row packet taken gets an entry in a two-entry queue. The entry copies words
 Halo frames in
 --------------
 
-Each side has one frame buffer for the tag and two words. A frame is offered to the row macros once valid has fallen after its third word, and only while slot n mod 4 is free or holds row n, and is outside the read pair, the pair that a strobe is installing and the pair of a running pass. The two words go to address 0 (west) or 127 (east) of the even and the odd macro of the slot. Short, long, late and overrunning frames are dropped with ``HALO_ERROR`` as the interface specification, section Halo frames, states.
+Each side has one frame buffer for the tag and two words. A frame is offered to the row macros once valid has fallen after its third word, and only while slot n mod 4 is free or holds row n, and is outside the read pair, the pair that a strobe is installing and the pair of a running pass. The two words go to address 0 (west) or 127 (east) of the even and the odd macro of the slot. A frame also waits in the cycle of a step, while a row header for its free slot is being decided, and for one cycle after the other side has written a tag into the slot, and an east frame waits while a west frame is ready for the same slot. These waits keep the tag and the side bits consistent, and each costs a cycle or two inside the 8 that the interface specification allows. Short, long, late and overrunning frames are dropped with ``HALO_ERROR`` as the interface specification, section Halo frames, states.
 
 Halo timing
 -----------
