@@ -215,7 +215,7 @@ Each row packet taken gets an entry in a two-entry queue. The entry copies words
 Halo frames in
 --------------
 
-Each side has one frame buffer for the tag and two words. A frame is offered to the row macros once valid has fallen after its third word, and only while slot n mod 4 is free or holds row n, and is outside the read pair, the pair that a strobe is installing and the pair of a running pass. The two words go to address 0 (west) or 127 (east) of the even and the odd macro of the slot. A frame also waits in the cycle of a step, while a row header for its free slot is being decided, and for one cycle after the other side has written a tag into the slot, and an east frame waits while a west frame is ready for the same slot. These waits keep the tag and the side bits consistent, and each costs a cycle or two inside the 8 that the interface specification allows. Short, long, late and overrunning frames are dropped with ``HALO_ERROR`` as the interface specification, section Halo frames, states.
+Each side has one frame buffer for the tag and two words. A frame is offered to the row macros once valid has fallen after its third word, and only while slot n mod 4 is free or holds row n, and is outside the read pair, the pair that a strobe is installing and the pair of a running pass. The two words go to address 0 (west) or 127 (east) of the even and the odd macro of the slot. A frame also waits in the cycle of a step, while a row header for its free slot is being decided, and for one cycle after the other side has written a tag into the slot, and an east frame waits while a west frame is ready for the same slot. These waits keep the tag and the side bits consistent. The bench measures the frame timing against the interface specification in every run that sends frames. Short, long, late and overrunning frames are dropped with ``HALO_ERROR`` as the interface specification, section Halo frames, states.
 
 Halo timing
 -----------
