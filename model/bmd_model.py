@@ -696,8 +696,11 @@ class Slice:
                 continue
             row = slot.row
             if index not in old and row is not None and not row.cut and cycle < row.done_hi + ROW_MARGIN:
-                raise ScenarioError(f'row {row.number} is freed by the step at {cycle} while it may '
-                                    f'still be written (header {row.start_lo}..{row.start_hi})')
+                # The rest of the packet is dropped, but which frame words were written by then is open.
+                if any(word in row.words for side in SIDES for word in FRAME_WORDS[side]):
+                    raise ScenarioError(f'row {row.number} is freed by the step at {cycle} while it may '
+                                        f'still be written (header {row.start_lo}..{row.start_hi})')
+                row.cut = True
             freed[index] = row.number if row is not None else None
         return freed
 

@@ -310,6 +310,23 @@ class SliceTest(unittest.TestCase):
         self.assertEqual(model.strobe(3400, 0, 6), [spread(10)] * 16)
         self.assertEqual(model.status(), bit(UNDERRUN) | bit(ROWS_READY))
 
+    def test_step_that_frees_a_filling_slot_cuts_the_row(self):
+        def run(packet):
+            model = prepared(grays=(3, 4))
+            model.strobe(1800, 0, 0)
+            model.packet(packet, 2000)
+            # The pair jumps to rows 3 and 4 while row 2 fills slot 2, which is freed
+            model.strobe(2040, 0, 3)
+            return model
+
+        # Words 2 and 3 may or may not be written by the cut, so a whole row is refused
+        with self.assertRaises(ScenarioError):
+            run(row_packet(2, [5] * 4032)).frames_out('w')
+        # A row that provides no frame words is cut, and its frames carry zeros
+        model = run([(header(2, 2), True)])
+        self.assertEqual(model.frames_out('e')[2:], [(2, 0, 0)])
+        self.assertEqual(model.status(), bit(UNDERRUN) | bit(STREAM_ERROR))
+
     def test_pair_slot_with_another_row_counts_incomplete(self):
         model = prepared()
         self.assertEqual(model.status(), bit(ROWS_READY))
