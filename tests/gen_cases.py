@@ -92,7 +92,7 @@ class Case:
         self.stream_late = low + length
         return low + length
 
-    def send(self, beats, at=None, after=0, gap=0.0, pause=0.0, stand_in=None, note=""):
+    def send(self, beats, at=None, after=0, gap=0.0, pause=0.0, stand_in=None, stand_in_at=None, note=""):
         """Queue a packet. `after` is the step that frees its slot, `gap` the chance of an idle cycle before a beat.
 
         The start is estimated twice: `start` as soon as the stream allows, which
@@ -103,7 +103,8 @@ class Case:
         run-coded row. Those cycles add to the row's time, so the stream is
         held until the row has surely ended and the model, which does not see
         them, still gets the next packet at the cycle it is offered.
-        `stand_in` is given to the model in place of `beats`.
+        `stand_in` is given to the model in place of `beats`, offered at
+        `stand_in_at` if that is given.
         """
         if at is not None:
             self.stream.append(("wait", at))
@@ -143,7 +144,8 @@ class Case:
         if row:
             self.rows_settle = max(self.rows_settle, start_late + model.ROW_SPAN + extra + paused)
         settled = start_late + (model.ROW_SPAN + extra if row else span) + paused
-        self.packets.append({"offered": self.offered, "beats": beats, "model": stand_in or beats, "note": note,
+        self.packets.append({"offered": self.offered, "model_offered": stand_in_at or self.offered,
+                             "beats": beats, "model": stand_in or beats, "note": note,
                              "late": start_late, "start": start, "after": after, "settled": settled})
         if paused:
             self.hold_stream(self.stream_late)
@@ -247,7 +249,7 @@ class Case:
         for low, high, _ in self.resets:
             events.append((low, 1, len(events), "reset", low))
         for packet in self.packets:
-            events.append((packet["offered"], 2, len(events), "packet", packet))
+            events.append((packet["model_offered"], 2, len(events), "packet", packet))
         for side in "we":
             for first, words in self.halo[side]:
                 events.append((first, 3, len(events), "halo", (side, first, words)))
@@ -269,7 +271,7 @@ class Case:
                 self.collect_frames(slice_model)
                 slice_model.reset(payload)
             elif kind == "packet":
-                slice_model.packet(payload["model"], payload["offered"])
+                slice_model.packet(payload["model"], payload["model_offered"])
                 queued_late = max(queued_late, payload["late"])
                 if payload["beats"][0][0] >> 60 in (1, 2):
                     self.span_of_row[payload["beats"][0][0] & 0xFFFF] = (payload["start"], payload["settled"])
@@ -1276,8 +1278,141 @@ def early_test():
     return case
 
 
+def slots_test():
+    case = Case("slots", seed=12)
+    rng = case.rng
+    neighbours = Neighbours(rng)
+    control = RUN | HALO_W_EN | HALO_E_EN
+    bases = [0, 5, 9, 14]
+    images = {row: run_row(rng, 4, 16) for row in range(16)}
+
+    def frames(row, west=True, east=True):
+        case.frames(neighbours, row, west=case.row_late[row] + 40 if west else None,
+                    east=case.row_late[row] + 12 if east else None)
+
+    def flag_check(at, bits):
+        """A checkpoint of `bits` alone, then a clear of them."""
+        case.clear_status(at, mask=bits, bits=bits)
+
+    # Both neighbours run ahead at start-up, and the second frame of a row
+    # lands in the free slot 0, 1 or 2 cycles after the first. Only a cycle
+    # between the two tags keeps the second from taking the slot as another
+    # row's and dropping the first side's words.
+    ready = case.reset(0, 8)
+    bring_up(case, control, bases, 16, calibration(rng), at=ready + 1)
+    early = case.quiet() + 4
+    for row, (west, east) in enumerate([(0, 0), (1, 0), (0, 1), (2, 0)]):
+        case.frames(neighbours, row, west=early + 12 * row + west, east=early + 12 * row + east)
+    for row in range(4):
+        case.row(row, images[row], at=early + 60 if row == 0 else None)
+    chain = Chain(case, align(case.row_done[3] + 8))
+    for pair in range(3):
+        chain.hold(pair, 3)
+
+    # Local reset with the chain paused. The source resends rows 0 to 2 and
+    # the west neighbour a frame for row 3, so before the first strobe
+    # ROWS_READY is 1 on rows 0 and 1, slot 2 holds row 2 and slot 3 keeps
+    # halo words for row 3.
+    ready = case.reset(chain.cycle + 40, 100)
+    bring_up(case, control, bases, 16, None, at=ready + 1)
+    for row in range(3):
+        case.row(row, images[row], note=f"row {row} again after reset")
+        frames(row)
+    case.frame("w", case.row_late[1] + 100, 3, neighbours.of(3)["w"])
+
+    # The first strobe names rows 4 and 5. Slots 0 and 1 hold rows 0 and 1,
+    # which count as incomplete, and the step frees slot 2 with row 2 and
+    # slot 3 with its halo words, without a flag, for rows 6 and 7.
+    first = align(case.quiet() + 40)
+    case.checkpoint(case.mid(first - 16))
+    chain.cycle = first
+    chain.hold(4, 2)
+    for row in (6, 7):
+        case.row(row, images[row], at=first + 8 if row == 6 else None)
+        frames(row)
+    case.checkpoint(case.mid(case.quiet() + model.FLAG_LAG + 2))
+    step = chain.until(4, case.row_done[7] + SETTLE)
+    chain.hold(6, 2)
+
+    # Row 8 starts in slot 0, then the pair jumps to rows 9 and 10. The step
+    # frees slot 0 while row 8 fills it and cuts the packet, so the east frame
+    # of row 8 carries zero words. Its words 2 and 3 are zero pixels, and the
+    # model gets a header without payload, as for the cut in the errors run.
+    pixels = [0] * 32 + images[8][32:]
+    beats = model.literal_row_packet(8, pixels)[:252]
+    beats[-1] = (beats[-1][0], True)
+    case.row_beats(8, beats, at=step + 40, stand_in=[((2 << 60) | 8, True)], note="row 8 cut by a step")
+    step = chain.until(6, case.row_late[8] + model.STEP_GUARD + 8)
+    assert step + 16 < case.row_start[8] + 200
+    chain.hold(9, 2)
+
+    # Late frames: row 10 is the pair's upper row, and row 8 finds its slot
+    # free. Each is dropped with HALO_ERROR.
+    case.frame("e", step + 20, 10, neighbours.of(10)["e"])
+    flag_check(step + 40, HALO_ERROR)
+    late = case.mid(case.quiet() + 8)
+    case.frame("w", late, 8, neighbours.of(8)["w"])
+    flag_check(late + 20, HALO_ERROR)
+
+    # The east neighbour sends a frame for row 15 into the free slot 3. Our
+    # row 11 takes the slot, discards those words and sets HALO_ERROR, and no
+    # east frame comes for row 11, so the pair of rows 11 and 12 underruns.
+    ahead = case.mid(case.quiet() + 8)
+    case.frame("e", ahead, 15, neighbours.of(15)["e"])
+    case.row(11, images[11], at=ahead + 20)
+    frames(11, east=False)
+    case.row(12, images[12])
+    frames(12)
+    flag_check(case.quiet() + SETTLE, HALO_ERROR)
+    step = chain.until(9, max(case.row_done[12], case.quiet()) + SETTLE)
+    chain.hold(11, 2)
+
+    # Frames for rows 17 and 18 wait in the free slots 1 and 2 until a frame
+    # for rows 13 and 14 from the other side replaces their tag and drops
+    # their words without a flag. Rows 13 and 14 keep the words of their own
+    # rows, so row 13 lacks its east words and row 14 its west words.
+    case.frame("e", step + 20, 17, neighbours.of(17)["e"])
+    case.frame("w", step + 20, 18, neighbours.of(18)["w"])
+    case.frame("w", step + 40, 13, neighbours.of(13)["w"])
+    case.frame("e", step + 40, 14, neighbours.of(14)["e"])
+    case.row(13, images[13], at=step + 60)
+    case.row(14, images[14])
+    case.checkpoint(case.mid(case.quiet() + model.FLAG_LAG + 2))
+    step = chain.until(11, case.row_done[14] + SETTLE)
+    chain.hold(12, 3)
+    case.row(15, images[15], after=step)
+    frames(15)
+    chain.until(13, case.row_done[15] + SETTLE)
+    chain.hold(14, 3)
+
+    # A header for row P+2 meets the step from pair P to P+3, which makes the
+    # row late, offered from 4 cycles before to 1 after the strobe, so that
+    # one header is decided in the cycle of the step. Whether the row is
+    # taken and cut by the step or dropped as late is left open, so the model
+    # gets a late header without payload, and either way its frames carry
+    # zero words. The pair then holds for 300 cycles without a strobe, long
+    # enough for a row taken in a stale slot to write its words 252 and 253.
+    pair = 14
+    for offset in range(-4, 2):
+        strobe = align(max(chain.cycle, case.quiet() + SETTLE))
+        chain.cycle = strobe
+        number = pair + 2
+        beats = model.literal_row_packet(number, [0] * 32 + images[number % 16][32:])[:252]
+        beats[-1] = (beats[-1][0], True)
+        case.row_beats(number, beats, at=strobe + offset, stand_in=[((2 << 60) | number, True)],
+                       stand_in_at=strobe + model.STEP_GUARD + 4, note=f"row {number} against a step")
+        pair += 3
+        chain.hold(pair, 1)
+        chain.cycle += 300
+    last = chain.cycle
+
+    case.end_cycle = last + 40
+    case.checkpoint(last + 36)
+    return case
+
+
 TESTS = [workload, reset_test, errors_test, halo_test, chain_test, gaps_test, arith_test, late_test, ahead_test,
-         startup_test, early_test]
+         startup_test, early_test, slots_test]
 
 
 def generate(folder):
