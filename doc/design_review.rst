@@ -93,7 +93,7 @@ DR-15 to DR-19 came from a second review of the plan, which worked cases through
      - The pair is rows 0 and 1, the source pauses before row 3, and the pair moves on to rows 4 and 5. Row 3 then finds slot 3 free outside the pair and is written where row 7 belongs, and every later row waits one slot behind. With a 2-bit pair on the chain, the block cannot tell row 3 from row 7, so a stale row is read as a new one without a flag, and after a long local reset the same happens.
      - high
      - The chain carries the lower row's full number (``slot_w_row[15:0]``). A row at or below the pair's upper row is dropped as late whatever its slot, a slot of the pair counts as complete only with its own row, and a strobe frees every slot outside the pair that holds an older row.
-     - ``late`` (a source that pauses and one that resumes after a local reset, both drained until they catch up).
+     - ``late`` (a source that pauses and one that resumes after a local reset, both drained until they catch up) and ``slots`` (stale rows and halo words freed by the first strobe, pair slots holding other rows, late frames).
    * - DR-16
      - A run-coded row of 110 words that alternate at every pixel and 142 uniform words has 238 payload beats, so it passes a count of beats, but decoding takes about 362 cycles against 256.
      - high
@@ -103,7 +103,7 @@ DR-15 to DR-19 came from a second review of the plan, which worked cases through
      - The east neighbour is a row ahead: its frame for row 2 waits in our single buffer until our own row 2 starts, and its frame for row 3 then finds the buffer full. One frame is lost, its row never completes, and its passes emit zeros though every stream is on time.
      - high
      - A frame is written into its slot whenever the slot is outside the pair and free or holding its row. A free slot keeps the words with their row number, and the row's packet keeps them.
-     - ``ahead`` (neighbours that send two frames before our own rows start).
+     - ``ahead`` (neighbours that send two frames before our own rows start) and ``slots`` (halo words replaced or discarded by another row, frames of both sides one cycle apart).
    * - DR-18
      - After reset no slot is in a read pair, so ``ROWS_READY`` stays 0 while rows 0 and 1 fill. A controller that waits for it before the first strobe waits for ever.
      - medium

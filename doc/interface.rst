@@ -347,7 +347,7 @@ A word that the row did not provide (a dropped or short packet) is sent as zero,
 Frames in
 ---------
 
-A frame from the west is written as words 0 and 1 of row n, and one from the east as words 254 and 255. A frame on a side whose halo enable is 0 is ignored. The block buffers one frame per side. A buffered frame is written once slot n mod 4 is outside the read pair, is not read by a running pass, and is free or holds row n. That happens at most 8 cycles after its last word, or after the event that makes the slot so, whichever is later. Its words go into the row macros in cycles when the decompressor writes the other macro of that slot or none of them. A free slot keeps the halo words with their row number n, and row n's packet keeps them when it takes the slot later, so a frame from a neighbour that is a row ahead is not lost. A frame for a free slot that keeps halo words for another row replaces them, and the other side's words in that slot are discarded without a flag.
+A frame from the west is written as words 0 and 1 of row n, and one from the east as words 254 and 255. A frame on a side whose halo enable is 0 is ignored. The block buffers one frame per side. A buffered frame is written once slot n mod 4 is outside the read pair, is not read by a running pass, and is free or holds row n. That happens at most 8 cycles after its last word, or after the event that makes the slot so, whichever is later. Its words go into the row macros in cycles when the decompressor writes the other macro of that slot or none of them. A free slot keeps the halo words with their row number n, and row n's packet keeps them when it takes the slot later, so a frame from a neighbour that is a row ahead is not lost. A frame for a free slot that keeps halo words for another row replaces them, and the other side's words in that slot are discarded, both without a flag.
 
 A frame is dropped and ``HALO_ERROR`` is set when:
 
@@ -400,5 +400,7 @@ Requests that meet
      - No new pass, ``STROBE_EARLY`` set, and the read pair moves. The running pass finishes on its own pair, and the slots that it reads are neither freed nor written until its last read. A row packet or halo frame for a slot that the strobe frees waits until then.
    * - Row packet against the step that frees its slot
      - The packet waits and starts after the step.
+   * - Row header against the step that makes its row late
+     - Within 4 cycles of the strobe the order is free: the row is either taken and then cut by the step, or dropped as late with ``UNDERRUN``. Its frames carry zero words where the row gave none.
    * - Halo frame against the strobe that brings its row into the read pair
      - See Frames in: the frame counts when it ends 6 cycles before the strobe, and is dropped with ``HALO_ERROR`` when the row enters the read pair first.

@@ -254,6 +254,10 @@ class Case:
             for first, words in self.halo[side]:
                 events.append((first, 3, len(events), "halo", (side, first, words)))
         for cycle, pass_index, pair in self.strobes:
+            # A strobe is taken from the second cycle after the release on. Earlier ones in a
+            # reset are forwarded on the chain but leave the read pair empty.
+            if any(low <= cycle <= high for low, high, _ in self.resets):
+                continue
             events.append((cycle, 4, len(events), "strobe", (cycle, pass_index, pair)))
         events.sort(key=lambda event: event[:3])
 
