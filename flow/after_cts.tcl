@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MACROS ONTO THE REGISTER TREE
-# Each macro clock pin joins the leaf net of the free-running register nearest to it, so that the
-# macro and the registers at its pins share a leaf buffer. Gated leaves are passed over.
+# Each macro clock pin gets a buffer of its own beside the leaf buffer of the free-running register
+# nearest to it, driven from the same net, so that the macro and the registers at its pins share
+# the tree down to the last stage. Gated leaves are passed over.
 set free_nets {}
 set queue [lmap name {clock_base_tap_net clock_south_tap_net clock_north_tap_net} {$block findNet $name}]
 while {[llength $queue]} {
@@ -41,9 +42,10 @@ if {![llength $free_flops]} {
   utl::error FLW 920 "No free-running register found below the clock taps."
 }
 
-# A leaf takes one macro at most. Two calibration macros on one leaf put 50 um of wire and both
-# clock pins on its buffer, which clocked them 27 ps after every other pin.
+# A macro's clock pin and its wire on a leaf of 30 registers clocked that leaf 15 to 27 ps after
+# every other, and beyond the insertion limit, so the macro takes a buffer of the leaf's master.
 set macro_leaves {}
+set macro_index 0
 foreach name $::bmd_macro_clocks {
   set pin [[$block findInst $name] findITerm clk]
   lassign [pin_centre $pin] x y
@@ -58,10 +60,26 @@ foreach name $::bmd_macro_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
+  set leaf_buffer ""
+  foreach leaf_pin [$best getITerms] {
+    if {[$leaf_pin isOutputSignal]} {
+      set leaf_buffer [$leaf_pin getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set master [$leaf_buffer getMaster]
+  set buffer [odb::dbInst_create $block $master clock_macro_$macro_index]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clock_macro_net_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
   lappend macro_leaves $best
-  utl::info FLW 921 [format "%s/clk on %s, %.1f um from its register." $name [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  incr macro_index
+  utl::info FLW 921 [format "%s/clk on its own buffer beside %s, %.1f um from its register." $name \
+    [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # ROOT BALANCE
