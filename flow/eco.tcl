@@ -20,8 +20,8 @@ set_propagated_clock [all_clocks]
 
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 utl::info FLW 931 [format "Before the ECO: setup %.2f ps, hold %.2f ps." $setup_slack $hold_slack]
 
 # NOTHING TO FIX
@@ -57,6 +57,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+utl::info FLW 934 [format "After repair, before rerouting: setup %.2f ps, hold %.2f ps." \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 set locked {}
 foreach inst [$block getInsts] {
