@@ -52,6 +52,7 @@ foreach net [$block getNets] {
 # REPAIR
 # Unchanged cells are locked so that the detailed placer moves only new and resized ones.
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -106,12 +107,10 @@ utl::info FLW 933 "[dict size $touched] nets changed, $destroyed wires taken out
 
 # ROUTE
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 repair_antennas
 if {[check_antennas]} {
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 }
 
 # FILL
