@@ -18,8 +18,11 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+# The stages before routing keep 8 ps of hold margin. Here only misses are mended, with 2 ps for the
+# difference between the flow's timing and sign-off's: with the flow's 8 ps the repair touched 624
+# nets on a routed block whose worst hold was -7.02 ps, and their rerouting did not converge.
+set setup_margin 0
+set hold_margin 2
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 utl::info FLW 931 [format "Before the ECO: setup %.2f ps, hold %.2f ps." $setup_slack $hold_slack]
