@@ -27,9 +27,27 @@ set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 utl::info FLW 931 [format "Before the ECO: setup %.2f ps, hold %.2f ps." $setup_slack $hold_slack]
 
+# UNBUFFERED OUTPUTS
+# The scan chains are stitched after the flow has buffered the ports, so a chain's last flop can
+# drive its scan_out pin and functional logic from one net.
+proc is_port_buffer {pin} {
+  return [expr {[$pin isOutputSignal] && [string match "BUF*" [[[$pin getInst] getMaster] getName]]}]
+}
+
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set pins [$net getITerms]
+  if {[llength $pins] != 1 || ![is_port_buffer [lindex $pins 0]]} {
+    lappend unbuffered $bterm
+  }
+}
+utl::info FLW 935 "[llength $unbuffered] output ports without a buffer of their own."
+
 # NOTHING TO FIX
 # The database then goes on unchanged, so that the final report and the GDS are made the same way.
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && ![llength $unbuffered]} {
   utl::info FLW 932 "No setup or hold miss, the routed database is kept as it is."
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -60,6 +78,26 @@ global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set core [$block getCoreArea]
+set index 0
+foreach bterm $unbuffered {
+  set net [$bterm getNet]
+  set port_net [odb::dbNet_create $block port_buffer_net_$index]
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$index]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  utl::info FLW 936 "[$bterm getName]: port buffer [$buffer getName]."
+  incr index
+}
+
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 utl::info FLW 934 [format "After repair, before rerouting: setup %.2f ps, hold %.2f ps." \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
