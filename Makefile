@@ -47,12 +47,11 @@ handoff: eco
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/jabugo_bmd.gds
 	BMD_ODB=$(RESULTS)/6_final.odb BMD_LEF=$(HANDOFF)/jabugo_bmd.lef BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v \
 	  $(OPENROAD) scripts/handoff_views.tcl
-	grep -v set_driving_cell constraints/jabugo_bmd.sdc > $(HANDOFF)/jabugo_bmd_views.sdc
 	for corner in SS TT FF; do \
 	  cp $(RESULTS)/6_final.spef $(HANDOFF)/jabugo_bmd_$$corner.spef && \
 	  BMD_CORNER=$$corner BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v BMD_SPEF=$(HANDOFF)/jabugo_bmd_$$corner.spef \
-	  BMD_SDC=$(HANDOFF)/jabugo_bmd_views.sdc BMD_LIBERTY=$(HANDOFF)/jabugo_bmd_$$corner.lib \
-	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/handoff_liberty.tcl || exit 1; \
+	  BMD_MODEL=$(HANDOFF)/jabugo_bmd_$$corner.lib FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/timing_model.tcl || exit 1; \
 	done
 	cp constraints/jabugo_bmd.sdc flow/pin_order.txt $(HANDOFF)/
 
