@@ -129,14 +129,15 @@ clock-check:
 	done; exit $$status
 
 # FULL SIGN-OFF
-# From a clean build: the flow to GDS with the ECO, the sign-off run, then the project's own checks.
-# Every check runs even when an earlier one fails, and any failure fails the target.
+# From a clean build: the flow to GDS with the ECO and the hand-off views, the sign-off run, then
+# the project's own checks. Every check runs even when an earlier one fails, and any failure fails
+# the target.
 SIGNOFF_CHECKS := scan-flush clock-check two-instance xcheck
 .PHONY: signoff
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) eco
+	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/jabugo_bmd.toml --out build/signoff/jabugo_bmd -j 8 || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
