@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 # Sign-off's own extraction is read when a sign-off run has left one, else the flow's. The kit
@@ -155,10 +156,36 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  lappend changed $inst
+}
+
+# A cell placed beside an untouched one can take the access points of its pins, and detailed
+# routing then stops with DRT-1231 on a net that kept its wires. So the nets of every cell within
+# a row of a changed one are routed again too.
+set reach [expr {round(0.27 * $dbu)}]
+set boxes [lmap inst $changed {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+    [expr {[$box yMax] + $reach}]
+}]
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      lappend neighbours $inst
+      break
+    }
+  }
+}
+foreach inst [concat $changed $neighbours] {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -166,6 +193,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+utl::info FLW 938 "[llength $changed] cells changed, [llength $neighbours] cells beside them."
 foreach net $rule_nets {
   dict set touched [$net getName] $net
 }
