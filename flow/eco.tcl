@@ -208,10 +208,38 @@ utl::info FLW 933 "[dict size $touched] nets changed, $destroyed wires taken out
 
 # ROUTE
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+# Detailed routing can still stop with DRT-1231 on a pin of an untouched net, since it finds new
+# access points for cells whose neighbours kept theirs. The nets of the pins that it names lose
+# their wires, and routing runs again.
+proc route_eco {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+}
+
+set route_log $::env(LOG_DIR)/7_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  file delete $route_log
+  if {![catch {tee -file $route_log route_eco} message]} {
+    break
+  }
+  set file [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$attempt == 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {line name} $pins {
+    set inst [$block findInst [file dirname $name]]
+    set net [[$inst findITerm [file tail $name]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 939 "$name has no access point, [$net getName] is routed again."
+  }
+}
 repair_antennas
 if {[check_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+  route_eco
 }
 
 # FILL
