@@ -10,7 +10,7 @@ ORFS := $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place outline check-floorplan early image clean
+.PHONY: synth floorplan place outline check-floorplan early image route-image clean
 
 synth:
 	$(ORFS) synth
@@ -35,10 +35,14 @@ final:
 
 # The ECO repairs the routed database into 6_1_fill.odb, from which the final report and the GDS
 # are made again. It reads sign-off's parasitics when a sign-off run has left them.
-eco: final
+eco: $(RESULTS)/7_eco.done
+
+$(RESULTS)/7_eco.done: flow/eco.tcl
+	$(ORFS) finish
 	BMD_SIGNOFF_DIR=$(CURDIR)/build/signoff/jabugo_bmd $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=7_eco
 	$(ORFS) do-6_report do-gds
+	touch $@
 
 # ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction.
 HANDOFF := $(CURDIR)/build/handoff
@@ -67,11 +71,15 @@ check-floorplan: place
 early: place
 	signoff run signoff/jabugo_bmd.toml --early $(RESULTS)/3_place.odb --out $(FLOW_WORK)/early
 
-# runs/place.png is generated from the placed database by scripts/layout_image.py
+# runs/place.png and runs/route.png are generated from the placed and the final database by
+# scripts/layout_image.py
 image: place
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def" > $(FLOW_WORK)/write_def.tcl
 	$(OPENROAD) $(FLOW_WORK)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/3_place.def runs/place.png
+
+route-image: eco
+	$(PYTHON_EXE) scripts/layout_image.py $(RESULTS)/6_final.def runs/route.png
 
 clean:
 	rm -rf $(FLOW_WORK)

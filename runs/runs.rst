@@ -87,3 +87,21 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      -
      - 13,258
      -
+   * - :doc:`09_trunk_split`
+     - clock tree (trials, scratch variant)
+     - -17.67
+     -
+     - +7.65
+     -
+     -
+     -
+     -
+   * - :doc:`10_frozen_route`
+     - GDS, sign-off before the ECO (frozen RTL)
+     - -2.31
+     - -2.31
+     - -6.75
+     - 0
+     - 0
+     - 14,102
+     - 64,796
