@@ -54,8 +54,22 @@ Fix
      - 318.9
      - 50.1
      - -17.67
+   * - Netlist after the review changes, one macro a leaf
+     - 328.8
+     - 302.1 to 364.6
+     - 320.3
+     - 62.5
+     - -0.22
+   * - and a buffer of its own for each macro
+     - 328.8
+     - 299.2 to 351.1
+     - 320.8
+     - 51.9
+     - -1.72
 
-The last trial puts the latest pin, ``u_cal_table.u_cal[1]``'s clock, at exactly the limit. Its setup after repair is worse than the second trial's because of ten west halo input registers, whose paths carry ten or eleven hold buffers each (-18.67 ps at ``u_halo.in_data_q[0][28]``), while their hold at FF has 32.8 ps to spare. That is the repair's choice after the tree and is left to repair at global routing and to the ECO.
+On the netlist after the review changes (DR-15 to DR-19) the calibration macro's leaf was late again, at 364.6 ps, with the macro's pin 50 um from the leaf's registers. Each macro clock pin now gets a buffer of the leaf buffer's master, placed at the pin and driven from the leaf buffer's own input net, so the macro shares the tree with its registers down to the last stage and loads no leaf. The latest pin is then a lane-select register at 351.1 ps, under a clock gate, whose subtree sets the level without any delay chain.
+
+The third trial puts the latest pin, ``u_cal_table.u_cal[1]``'s clock, at exactly the limit. Its setup after repair is worse than the second trial's because of ten west halo input registers, whose paths carry ten or eleven hold buffers each (-18.67 ps at ``u_halo.in_data_q[0][28]``), while their hold at FF has 32.8 ps to spare. That is the repair's choice after the tree and is left to repair at global routing and to the ECO.
 
 Not checked
 -----------
