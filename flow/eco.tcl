@@ -26,7 +26,10 @@ set setup_margin 0
 set hold_margin 2
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-utl::info FLW 931 [format "Before the ECO: setup %.2f ps, hold %.2f ps." $setup_slack $hold_slack]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+utl::info FLW 931 [format "Before the ECO: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance misses." \
+  $setup_slack $hold_slack $slew_misses $capacitance_misses]
 
 # UNBUFFERED OUTPUTS
 # The scan chains are stitched after the flow has buffered the ports, so a chain's last flop can
@@ -77,7 +80,7 @@ foreach net [$block getNets] {
 # NOTHING TO FIX
 # The database then goes on unchanged, so that the final report and the GDS are made the same way.
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && ![llength $unbuffered]
-    && ![llength $rule_nets]} {
+    && ![llength $rule_nets] && !$slew_misses && !$capacitance_misses} {
   utl::info FLW 932 "No setup or hold miss, the routed database is kept as it is."
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -128,6 +131,9 @@ foreach bterm $unbuffered {
   incr index
 }
 
+# Slews over the Liberty limit come first, since the extracted wires of a few long nets exceed
+# what the global router's estimate gave.
+repair_design -verbose
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 utl::info FLW 934 [format "After repair, before rerouting: setup %.2f ps, hold %.2f ps." \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
