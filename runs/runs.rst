@@ -105,3 +105,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 14,102
      - 64,796
+   * - :doc:`11_review_route`
+     - GDS, sign-off before the ECO (RTL after DR-15 to DR-19)
+     - +4.5
+     - 0
+     - -1.79
+     - 0
+     - 0
+     - 14,086
+     - 63,848
