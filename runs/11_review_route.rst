@@ -35,7 +35,7 @@ Flow
 Sign-off
 --------
 
-``signoff run signoff/jabugo_bmd.toml --out build/signoff/preeco -j 6`` on the routed database passed the function group (12 bench runs, 100% of lines and branches, 28 of 30 mutants), equivalence, gate-level simulation, crossings, placement, macros, grid, routing, antennas, power, LVS, corners, parasitics and the SDC checks. It failed these::
+``signoff run signoff/jabugo_bmd.toml --out build/signoff/preeco -j 6`` on the routed database passed the function group (12 bench runs, 100% of lines and branches, 28 of 30 mutants), equivalence, gate-level simulation, crossings, placement, macros, grid, routing, antennas, power, LVS, corners, parasitics and the SDC checks, and the goals (16, 10 and 2 cycles). It failed these::
 
    fail hold/func/FF: -0.001789 ns (at least 0), halo_w_in_data[32] to u_halo.in_data_q[0][32]$_DFF_P_/D; 1 of 17597 endpoints miss
    fail slew/func/SS: 20 pins over; worst place5106/A 0.3402 ns (at most 0.32), place5112/A 0.3365 ns (at most 0.32)
@@ -44,6 +44,7 @@ Sign-off
    fail slew/func/TT: 83.938 ps (at most 60), u_cal_table.macro_address[0][5]$_DFF_P_/CLK; 7 of 8250 pins over
    fail drop/VDD: 5.602 % (at most 2), 39.2 mV at u_row_window.u_row_odd[2].u_sram.u_macro (75.536, 108)
    fail drop/VSS: 5.0243 % (at most 2), 35.2 mV at u_row_window.u_row_even[2].u_sram.u_macro (9.44, 107.616)
+   fail rule/M4.W.3: 4 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (43.33, 85.79) ...
 
 Worst paths, from the run's timing reports:
 
