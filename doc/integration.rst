@@ -113,9 +113,9 @@ The chain lengths follow from the flop count of the synthesis and are given with
 Power and layers
 ================
 
-- The supply pins are on M9, and our grid is fed there.
+- The supply pins are eight vertical M9 straps, 1.6 um wide, alternately VDD and VSS at 10.35 um, and our grid is fed there. The chip's grid must land on every one of them.
 - Static IR drop inside the block is at most 2% per rail, counted from the M9 pins down. The drop of the chip's grid up to our pins adds to ours, so the chip's own share must be budgeted with both levels together.
-- Signals route on M2 to M6. M7 is left free for the chip's routes over the array, except the landing pads of our supply vias between M6 and M8. They stand in a few fixed columns and are the only M7 shapes in the LEF.
+- Signals route on M2 to M6. M7 is left free for the chip's routes over the array, except the landing pads of our supply vias between M6 and M8. They stand in ten fixed columns, each pad 0.544 um wide, and are the only M7 shapes in the LEF.
 - M8 and M9 carry power.
 
 Hand-off views

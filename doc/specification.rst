@@ -395,7 +395,7 @@ Every flop except the four reset synchronizer flops is mapped to ``DFFHQN`` in s
 Clock tree
 ==========
 
-The clock enters at the middle of the south edge. A buffered trunk on M5, with a double-width rule and no taps, runs north to the middle of the strip and splits there into equal north and south branches. Each branch feeds its band taps through the same wire length, and the tree builder works only below the taps.
+The clock enters at the middle of the south edge. A buffered trunk on M5, with a wide-wire rule (0.12 um, the kit's next allowed width, at 0.072 um spacing) and no taps, runs north to the middle of the strip and splits there into equal north and south branches. Each branch feeds its band taps through the same wire length, and the tree builder works only below the taps.
 
 A tapped trunk would clock the south port registers about 120 ps before the north ones. At SS a buffered M5 trunk costs about 30 ps of cells and 11 ps of wire per 100 um, and taps 300 um apart put the dose registers about 100 ps from the mean, against 30 ps allowed for port registers (DR-11).
 
@@ -419,9 +419,11 @@ The trunk and one branch are about 165 um and 150 um long, so at 41 ps per 100 u
 Power grid
 ==========
 
-- M1 and M2 rails, M5 vertical and M6 horizontal straps.
-- Stacked vias from M6 to M8 through landing pads on M7, in a few fixed columns. Those pads are all that we put on M7.
-- M8 horizontal and M9 vertical straps. The supply pins are on M9 and the grid is fed there.
+- M1 and M2 rails, M5 vertical and M6 horizontal straps at 5.4 um for each net. Over the macros the M5 straps are at 1.08 um, because a macro's current enters through the crossings of its M4 supply bars with M5.
+- Stacked vias from M6 to M8 through landing pads on M7, in ten fixed columns. Those pads are all that we put on M7.
+- M8 horizontal straps at 10.8 um and M9 vertical straps at 20.7 um for each net, 1.6 um wide. The supply pins are the eight M9 straps and the grid is fed there.
+
+M8 and M9 have the same sheet resistance as M7 in the kit (0.4 ohm a square), so they do not act as a low-resistance top grid. The drop comes mostly from the M8 run between a point and its nearest M9 strap and from the M6 and M5 paths to the nearest stack. The eight M9 straps keep the M8 run under 10.4 um, and the columns put a stack within about 5 um of any point over the row macros.
 
 Static IR drop is at most 2% per rail, 14 mV at the typical corner's 0.7 V, from the M9 pins down. The chip's grid drop to our pins adds to it.
 

@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
@@ -136,14 +135,11 @@ foreach pin [sinks_of $clock_net] {
 }
 
 # NON-DEFAULT RULE
-# Double width and spacing on the trunk and the branches, which run on M5.
-set widths {}
-set spacings {}
-foreach name {M4 M5 M6} {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
+# The trunk and the branches run on M5 at 0.12 um, the first width of the kit's width table above
+# the minimum. A width of twice the minimum breaks M4.W.3 and M5.W.3 in the GDS. The jogs on M4 and M6
+# keep the minimum width at twice the spacing.
+set widths {M4 0.024 M5 0.120 M6 0.032}
+set spacings {M4 0.048 M5 0.072 M6 0.064}
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]

@@ -49,38 +49,10 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 935 "[llength $unbuffered] output ports without a buffer of their own."
 
-# RULE WIDTHS
-# The kit forbids a width at an even multiple of the layer's minimum (M4.W.3, M5.W.3), which the
-# clock trunk's double-width rule breaks in the GDS. Such a width goes to the next odd multiple, and
-# the nets under the rule are routed again.
-set tech [ord::get_db_tech]
-set widened {}
-foreach rule [$block getNonDefaultRules] {
-  foreach layer [$tech getLayers] {
-    if {[$layer getRoutingLevel] == 0} continue
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule eq "NULL"} continue
-    set minimum [$layer getWidth]
-    set width [$layer_rule getWidth]
-    if {$width > $minimum && $width % $minimum == 0 && ($width / $minimum) % 2 == 0} {
-      $layer_rule setWidth [expr {$width + $minimum}]
-      dict set widened [$rule getName] 1
-      utl::info FLW 937 "[$rule getName] on [$layer getName]: width $width to [expr {$width + $minimum}] dbu."
-    }
-  }
-}
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [dict exists $widened [$rule getName]]} {
-    lappend rule_nets $net
-  }
-}
-
 # NOTHING TO FIX
 # The database then goes on unchanged, so that the final report and the GDS are made the same way.
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && ![llength $unbuffered]
-    && ![llength $rule_nets] && !$slew_misses && !$capacitance_misses} {
+    && !$slew_misses && !$capacitance_misses} {
   utl::info FLW 932 "No setup or hold miss, the routed database is kept as it is."
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -200,9 +172,6 @@ foreach inst [concat $changed $neighbours] {
   }
 }
 utl::info FLW 938 "[llength $changed] cells changed, [llength $neighbours] cells beside them."
-foreach net $rule_nets {
-  dict set touched [$net getName] $net
-}
 set destroyed 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

@@ -1,6 +1,7 @@
 # M6 TO M8 STACKS
 # Each stack is an M7 pad with a 7 x 3 array of V6 and V7 cuts, at a 78 nm pitch to keep the deck's
-# 45 nm cut spacing, in four fixed columns where M8 lies over an M6 strap of the same net.
+# 45 nm cut spacing, in fixed columns where M8 lies over an M6 strap of the same net. Eight columns
+# fall under the M9 straps, alternately of VDD and VSS, and two more cross the row macros.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,7 +18,7 @@ set m7_grid [$block findTrackGrid $m7]
 set m7_origin [lindex [$m7_grid getGridX] 0]
 set m7_pitch [expr {[lindex [$m7_grid getGridX] 1] - $m7_origin}]
 set columns {}
-foreach fraction {0.125 0.375 0.625 0.875} {
+foreach fraction {0.0625 0.125 0.1875 0.3125 0.4375 0.5625 0.6875 0.8125 0.875 0.9375} {
   set x [expr {[$core xMin] + round($fraction * [$core dx])}]
   lappend columns [expr {$m7_origin + (($x - $m7_origin) / $m7_pitch) * $m7_pitch}]
 }

@@ -7,7 +7,9 @@ import sys
 # of the top (the sending copy's port net, the channel and the receiving copy's port net), and each
 # clock input as the top's port with its copy's clk net.
 CHANNEL_CAP_FF = 1.9            # 10 um of M4 at 0.19 fF/um
-CHANNEL_RES_KOHM = 0.2          # 10 um of M4 at 0.02 kohm/um
+CHANNEL_RES_OHM = 200.0         # 10 um of M4 at 20 ohm/um
+CAP_UNITS_FF = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
+RES_UNITS_OHM = {"OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
 
 CHAINS = [("halo_we_valid", "west", "halo_e_out_valid", "east", "halo_w_in_valid"),
           ("halo_ew_valid", "east", "halo_w_out_valid", "west", "halo_e_in_valid"),
@@ -61,7 +63,19 @@ def read_spef(path):
     return header, resolve, delimiter, ports
 
 
-def join(ports, resolve, delimiter, top, sides):
+def units(header):
+    # The channel's values are written in the units of the block's SPEF (OpenRCX writes pF and ohm).
+    found = {key: re.search(rf"^\*{key}_UNIT\s+(\S+)\s+(\S+)", header, re.M) for key in ("C", "R")}
+    if not found["C"] or not found["R"]:
+        fail("the SPEF header has no *C_UNIT or *R_UNIT")
+    cap_scale = float(found["C"][1]) * CAP_UNITS_FF.get(found["C"][2].upper(), 0)
+    res_scale = float(found["R"][1]) * RES_UNITS_OHM.get(found["R"][2].upper(), 0)
+    if not cap_scale or not res_scale:
+        fail(f"unknown SPEF units {found['C'][0]!r}, {found['R'][0]!r}")
+    return CHANNEL_CAP_FF / cap_scale, CHANNEL_RES_OHM / res_scale
+
+
+def join(ports, resolve, delimiter, top, sides, channel):
     # Port nodes become the ends of the channel, or the top's own port for a clock, inner nodes are
     # numbered afresh, and pins get their copy's path. Coupling goes to ground.
     nodes = {}
@@ -99,8 +113,9 @@ def join(ports, resolve, delimiter, top, sides):
             resistors.append((node(entry[1], copy, port, net), node(entry[2], copy, port, net), entry[3]))
     if len(sides) == 2:
         ends = [f"{top}{delimiter}{nodes.setdefault(f'{copy}_end', len(nodes) + 1)}" for copy, port in sides]
-        capacitors += [(end, CHANNEL_CAP_FF / 2) for end in ends]
-        resistors.append((*ends, str(CHANNEL_RES_KOHM)))
+        capacitance, resistance = channel
+        capacitors += [(end, capacitance / 2) for end in ends]
+        resistors.append((*ends, f"{resistance:.6g}"))
 
     total = sum(value for name, value in capacitors)
     lines = [f"*D_NET {top} {total:.6g}", "*CONN", *connections, "*CAP"]
@@ -111,11 +126,12 @@ def join(ports, resolve, delimiter, top, sides):
 
 def main(spef, output):
     header, resolve, delimiter, ports = read_spef(spef)
+    channel = units(header)
     written = []
     for top, sender, sender_port, receiver, receiver_port in CHAINS:
-        written.append(join(ports, resolve, delimiter, top, [(sender, sender_port), (receiver, receiver_port)]))
+        written.append(join(ports, resolve, delimiter, top, [(sender, sender_port), (receiver, receiver_port)], channel))
     for copy in ("west", "east"):
-        written.append(join(ports, resolve, delimiter, f"clk_{copy}", [(copy, "clk")]))
+        written.append(join(ports, resolve, delimiter, f"clk_{copy}", [(copy, "clk")], channel))
 
     header = re.sub(r'^\*DESIGN .*$', '*DESIGN "jabugo_pair"', header, flags=re.M)
     with open(output, "w") as file:
