@@ -74,6 +74,12 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
 
+# repair_design on global-route parasitics stops with GRT-0229 (an edge's usage past 100 times its
+# capacity, at plain logic cells) in the incremental router, the same way in two runs of one
+# database. Repair after global routing is left out, and the ECO on the routed database repairs
+# slew, capacitance, setup and hold from extracted parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # REPORTS
 # The stock metrics take minutes a stage at two corners. Figures come from sign-off and our own sessions.
 export SKIP_REPORT_METRICS = 1

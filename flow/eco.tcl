@@ -49,10 +49,32 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 935 "[llength $unbuffered] output ports without a buffer of their own."
 
+# CLOCK SLEW
+# Sign-off holds clock pins to 60 ps at TT. These slews come from the leaf wires and read only about
+# 6% higher at SS, so a pin over 56 ps here is split off its leaf. The trunk nets are left alone,
+# since a split there would unbalance the branches.
+set clock_slew_limit 56
+set slow_clock_pins {}
+foreach pattern {*/CLK */clk} {
+  foreach pin [get_pins -hierarchical $pattern] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      utl::warn FLW 941 [format "%s: clock slew %.1f ps on the trunk, left as it is." [get_full_name $pin] $slew]
+      continue
+    }
+    dict lappend slow_clock_pins [$net getName] $iterm
+  }
+}
+utl::info FLW 940 "[dict size $slow_clock_pins] clock nets with pins over $clock_slew_limit ps."
+
 # NOTHING TO FIX
 # The database then goes on unchanged, so that the final report and the GDS are made the same way.
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && ![llength $unbuffered]
-    && !$slew_misses && !$capacitance_misses} {
+    && !$slew_misses && !$capacitance_misses && ![dict size $slow_clock_pins]} {
   utl::info FLW 932 "No setup or hold miss, the routed database is kept as it is."
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -82,6 +104,42 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# CLOCK SPLITS
+# The slow pins of a leaf move to a copy of its buffer among them, driven from the leaf's own input
+# net, so that they keep the leaf's depth in the tree.
+set split_index 0
+dict for {name pins} $slow_clock_pins {
+  set net [$block findNet $name]
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    utl::warn FLW 942 "$name: no buffer drives it, its slow clock pins are left as they are."
+    continue
+  }
+  set xs [lmap pin $pins {expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}}]
+  set ys [lmap pin $pins {expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}}]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set master [$driver getMaster]
+  set buffer [odb::dbInst_create $block $master clock_split_$split_index]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set split_net [odb::dbNet_create $block clock_split_net_$split_index]
+  $split_net setSigType CLOCK
+  [$buffer findITerm Y] connect $split_net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $split_net
+  }
+  utl::info FLW 943 "$name: [llength $pins] clock pins onto [$buffer getName]."
+  incr split_index
 }
 
 set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
