@@ -33,14 +33,18 @@ route:
 final:
 	$(ORFS) finish
 
-# The ECO repairs the routed database into 6_1_fill.odb, from which the final report and the GDS
-# are made again. It reads sign-off's parasitics when a sign-off run has left them.
+# The ECO repairs the routed database in two passes, each into 6_1_fill.odb, from which the final
+# report makes 6_final.odb and its SPEF again. The clock pass moves slow clock loads, and the
+# timing pass then repairs against the extracted tree.
 eco: $(RESULTS)/7_eco.done
+
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 $(RESULTS)/7_eco.done: flow/eco.tcl
 	$(ORFS) finish
-	BMD_SIGNOFF_DIR=$(CURDIR)/build/signoff/jabugo_bmd $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=7_eco
+	BMD_ECO_PASS=clock $(ECO_RUN) RUN_LOG_NAME_STEM=7_1_eco_clock
+	$(ORFS) do-6_report
+	BMD_ECO_PASS=timing $(ECO_RUN) RUN_LOG_NAME_STEM=7_2_eco_timing
 	$(ORFS) do-6_report do-gds
 	touch $@
 

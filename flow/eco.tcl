@@ -4,18 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
-# Sign-off's own extraction is read when a sign-off run has left one, else the flow's. The kit
-# has one set of extraction rules, so each corner reads its file or the same flow SPEF.
+# The kit has one set of extraction rules, so both corners read the flow's SPEF of this database.
 foreach corner {slow fast} {
-  set spef $::env(RESULTS_DIR)/6_final.spef
-  if {[info exists ::env(BMD_SIGNOFF_DIR)]} {
-    set candidate $::env(BMD_SIGNOFF_DIR)/parasitics/$corner.spef
-    if {[file exists $candidate]} {
-      set spef $candidate
-    }
-  }
-  utl::info FLW 930 "Parasitics at $corner from $spef."
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set_propagated_clock [all_clocks]
 
@@ -50,32 +41,52 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 935 "[llength $unbuffered] output ports without a buffer of their own."
 
 # CLOCK SLEW
-# Sign-off holds clock pins to 60 ps at TT. These slews come from the leaf wires and read only about
-# 6% higher at SS, so a pin over 56 ps here is split off its leaf. The trunk nets are left alone,
+# Sign-off holds register clock pins to 60 ps at TT. These slews come from the wires and read only
+# about 6% higher at SS, so any load of a clock net over 56 ps here is split off its net, leaf
+# buffers' inputs too, since a slow input makes that whole leaf late. The trunk nets are left alone,
 # since a split there would unbalance the branches.
 set clock_slew_limit 56
 set slow_clock_pins {}
-foreach pattern {*/CLK */clk} {
-  foreach pin [get_pins -hierarchical $pattern] {
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set rule [$net getNonDefaultRule]
+  set trunk [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $clock_slew_limit} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    if {$trunk} {
       utl::warn FLW 941 [format "%s: clock slew %.1f ps on the trunk, left as it is." [get_full_name $pin] $slew]
       continue
     }
     dict lappend slow_clock_pins [$net getName] $iterm
   }
 }
-utl::info FLW 940 "[dict size $slow_clock_pins] clock nets with pins over $clock_slew_limit ps."
+utl::info FLW 940 [format "%d clock nets with loads over %d ps, %d loads." [dict size $slow_clock_pins] \
+  $clock_slew_limit [tcl::mathop::+ 0 {*}[lmap pins [dict values $slow_clock_pins] {llength $pins}]]]
+
+# PASSES
+# The clock pass moves slow clock loads only, and is routed and extracted before the timing pass,
+# so that hold is repaired against the tree as it is routed. Leaves that were late by 70 ps
+# otherwise drew hundreds of hold buffers.
+set pass $::env(BMD_ECO_PASS)
+if {$pass eq "clock"} {
+  set unbuffered {}
+  set needed [dict size $slow_clock_pins]
+} elseif {$pass eq "timing"} {
+  set slow_clock_pins {}
+  set needed [expr {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $unbuffered]
+    || $slew_misses || $capacitance_misses}]
+} else {
+  utl::error FLW 944 "BMD_ECO_PASS is '$pass', not clock or timing."
+}
 
 # NOTHING TO FIX
 # The database then goes on unchanged, so that the final report and the GDS are made the same way.
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && ![llength $unbuffered]
-    && !$slew_misses && !$capacitance_misses && ![dict size $slow_clock_pins]} {
-  utl::info FLW 932 "No setup or hold miss, the routed database is kept as it is."
+if {!$needed} {
+  utl::info FLW 932 "Nothing to repair in the $pass pass, the routed database is kept as it is."
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
@@ -107,8 +118,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # CLOCK SPLITS
-# The slow pins of a leaf move to a copy of its buffer among them, driven from the leaf's own input
-# net, so that they keep the leaf's depth in the tree.
+# The slow loads of a net move to a copy of its driving buffer among them, driven from that
+# buffer's own input net, so that they keep their depth in the tree.
 set split_index 0
 dict for {name pins} $slow_clock_pins {
   set net [$block findNet $name]
@@ -163,8 +174,10 @@ foreach bterm $unbuffered {
 
 # Slews over the Liberty limit come first, since the extracted wires of a few long nets exceed
 # what the global router's estimate gave.
-repair_design -verbose
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+if {$pass eq "timing"} {
+  repair_design -verbose
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+}
 utl::info FLW 934 [format "After repair, before rerouting: setup %.2f ps, hold %.2f ps." \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
@@ -246,10 +259,10 @@ global_route -end_incremental
 # access points for cells whose neighbours kept theirs. The nets of the pins that it names lose
 # their wires, and routing runs again.
 proc route_eco {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_$::env(BMD_ECO_PASS)_drc.rpt -verbose 1
 }
 
-set route_log $::env(LOG_DIR)/7_eco_route.log
+set route_log $::env(LOG_DIR)/7_eco_${pass}_route.log
 for {set attempt 1} {1} {incr attempt} {
   file delete $route_log
   if {![catch {tee -file $route_log route_eco} message]} {
