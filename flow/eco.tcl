@@ -93,19 +93,9 @@ if {!$needed} {
 }
 
 # SNAPSHOT
-proc pins_of {net} {
-  return [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
-}
-
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set connections {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [pins_of $net]
-  }
 }
 
 # REPAIR
@@ -195,62 +185,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# WIRES OF CHANGED NETS
-# A net is rerouted when a cell on it was added, resized or moved, or when its pins changed.
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]} {
-    dict set touched $name $net
-  }
-}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  lappend changed $inst
-}
-
-# A cell placed beside an untouched one can take the access points of its pins, and detailed
-# routing then stops with DRT-1231 on a net that kept its wires. So the nets of every cell within
-# a row of a changed one are routed again too.
-set reach [expr {round(0.27 * $dbu)}]
-set boxes [lmap inst $changed {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
-    [expr {[$box yMax] + $reach}]
-}]
-set neighbours {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      lappend neighbours $inst
-      break
-    }
-  }
-}
-foreach inst [concat $changed $neighbours] {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-utl::info FLW 938 "[llength $changed] cells changed, [llength $neighbours] cells beside them."
+# WIRES
+# Every signal wire is taken out and detailed routing starts again from the global routes. Routing
+# only the changed nets and their neighbours' nets stalled at 120 markers for 60 passes after the
+# clock pass, where a full detailed route of this block ends with none.
 set destroyed 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-utl::info FLW 933 "[dict size $touched] nets changed, $destroyed wires taken out for rerouting."
+utl::info FLW 933 "$destroyed signal wires taken out for rerouting."
 
 # ROUTE
 global_route -end_incremental

@@ -114,3 +114,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 14,086
      - 63,848
+   * - :doc:`12_grid_route`
+     - GDS, sign-off before the ECO (denser grid, trunk rule at 0.12 um)
+     - -11.49
+     -
+     - -79.23
+     - 0
+     - 0
+     -
+     -
