@@ -1,7 +1,7 @@
 Power grid and trunk rule, routed again
 =======================================
 
-The RTL after the review changes went from a clean build through every stage to GDS again, with eight threads, after three changes to the flow: a denser power grid, the clock trunk's rule at a width that the kit allows, and no repair on global-route parasitics. The flow ran at commit e8cf401.
+The RTL after the review changes went from a clean build through every stage to GDS again, with eight threads, after three changes to the flow: a denser power grid, the clock trunk's rule at a width that the kit allows, and no repair on global-route parasitics. The flow ran at commit e8cf401 up to global routing and detailed routing, and the ECO at commit 127362e with its routing step as in the commit after it (every signal wire taken out).
 
 Power grid
 ----------
@@ -91,10 +91,51 @@ CI
 
 ``.ci/run`` passed from a clean clone at commit e8cf401 in 11.5 minutes, with four threads while detailed routing ran beside it.
 
-``runs/route.png`` is drawn by ``scripts/layout_image.py`` from this run's routed database before the ECO.
+After the ECO
+-------------
 
-Not run yet
------------
+``make eco`` took 107 minutes for both passes, their routing and the final reports. The timing pass's detailed routing ended with no marker. ``signoff run signoff/jabugo_bmd.toml --out build/signoff/jabugo_bmd -j 8 --record`` then ran on the database after the ECO and wrote ``runs/signoff.csv``. Every check passed except these, which were listed as open::
 
-- The routing of the ECO's timing pass, the final report and GDS after it, and a whole sign-off run on that database.
-- The hand-off views of a routed database after the ECO, and a run with ``--record``.
+   fail hold/func/FF: -0.001964 ns (at least 0), u_lane_select[5].u_select.frac_y_s3[3]$_DFF_P_/QN to u_lane_select[14].u_select.offset_x_s2[5]$_DFF_P_/SI; 11 of 17597 endpoints miss, by 0.006016 ns in all
+   fail slew/func/SS: 38 pins over; worst u_decompressor.place_low_above[5][0]$_DFFE_PP_/SE 0.3363 ns (at most 0.32)
+   fail slew/func/FF: 12 pins over; worst place4426/A 0.3245 ns (at most 0.32)
+
+The pending rows for the clocks and the record were then found to have nothing under them and were removed, so the run's verdict, FAIL, came only from those two rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Setup at SS (``func``)
+     - -11.5 ps, 36 endpoints
+     - +3.2 ps
+   * - Hold at FF
+     - -79.2 ps, 552 endpoints
+     - -1.96 ps, 11 endpoints
+   * - Slew over 320 ps at SS
+     - 54 pins
+     - 38 pins
+   * - Port registers from the mean at SS (limit 44.65 ps)
+     - 74.0 ps
+     - 18.1 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 73.5 ps, 5 pins
+     - 51.7 ps
+   * - Static IR drop, VDD and VSS
+     - 1.28%, 1.50%
+     - 1.27%, 1.47%
+   * - Power on the workload
+     - 91.03 mW
+     - 90.97 mW
+
+Our own checks on the database after the ECO: ``make clock-check`` passed with an insertion delay of 317.3 ps, a skew of 42.6 ps and port registers within 18.1 ps at SS and 17.2 ps at FF. ``make scan-flush`` passed on eight chains of 1,030 and 1,031 flops, and ``make xcheck`` passed. ``make handoff`` wrote the GDS, LEF, netlist, SPEF, SDC and a Liberty view per corner. ``make two-instance`` with those views now meets flat timing on all 149 chained nets at every corner (setup at least +180.9 ps at SS, hold at least +8.5 ps at FF with the copies' clocks 100 ps apart), but the views stand 13 to 34 ps from flat timing for setup and 24 to 117 ps for hold, against 10 ps, so it fails on every net. The gap is largest for hold, where the view's check arcs carry the clock latency inside the block without the late derate that flat timing applies. That explanation has not been tested.
+
+``runs/route.png`` is drawn by ``scripts/layout_image.py`` from this run's database after the ECO.
+
+Not run
+-------
+
+- ``make signoff`` from a clean checkout in one piece. The stages ran one after another from a clean build, and the ECO's routing step changed once between its two passes, as said above.
+- A fix for the last hold and slew misses: a third ECO pass, or a hold margin above 2 ps in the timing pass.
