@@ -2,7 +2,7 @@
 jabugo-bmd design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Three reviews each hunted one kind of failure (ordinary operation, then limits, errors and mode changes, then budgets), and a fourth, general one overlapped them. The reviewers worked concrete cases through the plan step by step, recomputed its budgets, and reported only faults that they could show with a failing case. Every finding below was fixed in the plan before the specification was written.
+The plan was reviewed before any design work, independently of its writing and from the requirements and the plan alone. Three reviews each hunted one kind of failure (ordinary operation, then limits, errors and mode changes, then budgets), and a fourth, general one overlapped them. Each review worked concrete cases through the plan step by step, recomputed its budgets, and reported only faults that could be shown with a failing case. Every finding below was fixed in the plan before the specification was written.
 
 The last column names the testbench run (``tb/jabugo_bmd_tb.sv`` with ``+test=NAME``) or the flow run that covers the fix. DR-10 is covered by the trial synthesis. The runs for DR-11 to DR-13 come with the clock tree and routing, and have not been made yet.
 
