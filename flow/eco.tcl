@@ -10,11 +10,13 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
-# The stages before routing keep 8 ps of hold margin. Here only misses are mended, with 2 ps for the
-# difference between the flow's timing and sign-off's: with the flow's 8 ps the repair touched 624
-# nets on a routed block whose worst hold was -7.02 ps, and their rerouting did not converge.
+# The stages before routing keep 8 ps of hold margin. Here 5 ps covers the difference between the
+# flow's timing and sign-off's, which read hold 4 ps worse on the block after an ECO with 2 ps.
+# Slews are repaired down to 10% under the Liberty limit for the same reason (336 ps at sign-off
+# where the flow saw five pins over 320 ps).
 set setup_margin 0
-set hold_margin 2
+set hold_margin 5
+set slew_margin 10
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set slew_misses [sta::max_slew_violation_count]
@@ -165,7 +167,7 @@ foreach bterm $unbuffered {
 # Slews over the Liberty limit come first, since the extracted wires of a few long nets exceed
 # what the global router's estimate gave.
 if {$pass eq "timing"} {
-  repair_design -verbose
+  repair_design -slew_margin $slew_margin -verbose
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 }
 utl::info FLW 934 [format "After repair, before rerouting: setup %.2f ps, hold %.2f ps." \

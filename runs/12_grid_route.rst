@@ -94,13 +94,17 @@ CI
 After the ECO
 -------------
 
-``make eco`` took 107 minutes for both passes, their routing and the final reports. The timing pass's detailed routing ended with no marker. ``signoff run signoff/jabugo_bmd.toml --out build/signoff/jabugo_bmd -j 8 --record`` then ran on the database after the ECO and wrote ``runs/signoff.csv``. Every check passed except these, which were listed as open::
+``make eco`` took 107 minutes for both passes, their routing and the final reports, and the timing pass's detailed routing ended with no marker. A whole sign-off run on that database failed on hold (-1.96 ps on 11 endpoints at FF) and on slews (38 pins at SS up to 336.3 ps, 12 at FF), where the flow had seen hold at +2.0 ps and five slews. The timing pass now keeps 5 ps of hold margin and repairs slews down to 10% under the limit. It was run again on the database of the clock pass (saved before the first timing pass), so the database below is the one that ``make eco`` now builds: 349 hold endpoints took 370 buffers, 10 slews took 9 buffers and 3 resizes, and routing ended with no marker::
 
-   fail hold/func/FF: -0.001964 ns (at least 0), u_lane_select[5].u_select.frac_y_s3[3]$_DFF_P_/QN to u_lane_select[14].u_select.offset_x_s2[5]$_DFF_P_/SI; 11 of 17597 endpoints miss, by 0.006016 ns in all
-   fail slew/func/SS: 38 pins over; worst u_decompressor.place_low_above[5][0]$_DFFE_PP_/SE 0.3363 ns (at most 0.32)
-   fail slew/func/FF: 12 pins over; worst place4426/A 0.3245 ns (at most 0.32)
+   [INFO FLW-0931] Before the ECO: setup 7.91 ps, hold -11.44 ps, 69 slew and 0 capacitance misses.
+   [INFO RSZ-0032] Inserted 370 hold buffers.
+   [INFO FLW-0934] After repair, before rerouting: setup 7.91 ps, hold 5.01 ps.
 
-The pending rows for the clocks and the record were then found to have nothing under them and were removed, so the run's verdict, FAIL, came only from those two rows.
+``signoff run signoff/jabugo_bmd.toml --out build/signoff/jabugo_bmd -j 8 --record`` then passed every check except one hold path, and wrote ``runs/signoff.csv``::
+
+   fail hold/func/FF: -9.4e-05 ns (at least 0), u_halo.in_data_q[0][86]$_DFF_P_/QN to u_halo.rx_first[0][86]$_DFFE_PP_/D; 1 of 17597 endpoints miss, by 9.4e-05 ns in all
+
+The pending row for the slews then had nothing under it and was removed, so the run's verdict, FAIL, came from that row alone. With the rows as committed the verdict is OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -110,27 +114,27 @@ The pending rows for the clocks and the record were then found to have nothing u
      - After the ECO
    * - Setup at SS (``func``)
      - -11.5 ps, 36 endpoints
-     - +3.2 ps
+     - +4.6 ps
    * - Hold at FF
      - -79.2 ps, 552 endpoints
-     - -1.96 ps, 11 endpoints
+     - -0.094 ps, 1 endpoint
    * - Slew over 320 ps at SS
      - 54 pins
-     - 38 pins
+     - none (worst 287.0 ps)
    * - Port registers from the mean at SS (limit 44.65 ps)
      - 74.0 ps
-     - 18.1 ps
+     - 21.8 ps
    * - Clock slew at TT (limit 60 ps)
      - 73.5 ps, 5 pins
-     - 51.7 ps
+     - 50.4 ps
    * - Static IR drop, VDD and VSS
      - 1.28%, 1.50%
      - 1.27%, 1.47%
    * - Power on the workload
      - 91.03 mW
-     - 90.97 mW
+     - 91.00 mW
 
-Our own checks on the database after the ECO: ``make clock-check`` passed with an insertion delay of 317.3 ps, a skew of 42.6 ps and port registers within 18.1 ps at SS and 17.2 ps at FF. ``make scan-flush`` passed on eight chains of 1,030 and 1,031 flops, and ``make xcheck`` passed. ``make handoff`` wrote the GDS, LEF, netlist, SPEF, SDC and a Liberty view per corner. ``make two-instance`` with those views now meets flat timing on all 149 chained nets at every corner (setup at least +180.9 ps at SS, hold at least +8.5 ps at FF with the copies' clocks 100 ps apart), but the views stand 13 to 34 ps from flat timing for setup and 24 to 117 ps for hold, against 10 ps, so it fails on every net. The gap is largest for hold, where the view's check arcs carry the clock latency inside the block without the late derate that flat timing applies. That explanation has not been tested.
+Our own checks on the database after the ECO: ``make clock-check`` passed with an insertion delay of 321.2 ps, a skew of 44.6 ps and port registers within 21.4 ps at SS and 21.1 ps at FF. ``make scan-flush`` passed on eight chains of 1,030 and 1,031 flops, and ``make xcheck`` passed. ``make handoff`` wrote the GDS, LEF, netlist, SPEF, SDC and a Liberty view per corner. ``make two-instance`` with those views meets flat timing on all 149 chained nets at every corner (setup at least +183.5 ps at SS, hold at least +9.5 ps at FF with the copies' clocks 100 ps apart), but the views stand 13 to 34 ps from flat timing for setup and 24 to 117 ps for hold, against 10 ps, so it fails on every net. One possible cause is that the view's check arcs carry the clock latency inside the block without the late derate that flat timing applies; that has not been tested.
 
 ``runs/route.png`` is drawn by ``scripts/layout_image.py`` from this run's database after the ECO.
 
@@ -138,4 +142,4 @@ Not run
 -------
 
 - ``make signoff`` from a clean checkout in one piece. The stages ran one after another from a clean build, and the ECO's routing step changed once between its two passes, as said above.
-- A fix for the last hold and slew misses: a third ECO pass, or a hold margin above 2 ps in the timing pass.
+- A fix for the last hold miss (0.094 ps).

@@ -125,9 +125,9 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      -
    * - :doc:`12_grid_route`
      - GDS after the two-pass ECO, sign-off
-     - +3.15
+     - +4.59
      - 0
-     - -1.96
+     - -0.09
      - 0
      - 0
      -
