@@ -89,7 +89,7 @@ On the database after the clock pass, with the flow's extraction, ``scripts/cloc
 CI
 --
 
-``.ci/run`` passed from a clean clone at commit e8cf401 in 11.5 minutes, with four threads while detailed routing ran beside it.
+``.ci/run`` passed from a clean clone at commit e8cf401 in 11.5 minutes, with four threads while detailed routing ran beside it, and at commit d46451c in 11.0 minutes with eight.
 
 After the ECO
 -------------
