@@ -33,9 +33,10 @@ route:
 final:
 	$(ORFS) finish
 
-# The ECO repairs the routed database in two passes, each into 6_1_fill.odb, from which the final
-# report makes 6_final.odb and its SPEF again. The clock pass moves slow clock loads, and the
-# timing pass then repairs against the extracted tree.
+# The ECO repairs the routed database in three passes, each into 6_1_fill.odb, from which the final
+# report makes 6_final.odb and its SPEF again. The clock pass moves slow clock loads, the timing
+# pass then repairs against the extracted tree, and the hold pass mends what the timing pass's
+# reroute left.
 eco: $(RESULTS)/7_eco.done
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
@@ -45,6 +46,8 @@ $(RESULTS)/7_eco.done: flow/eco.tcl
 	BMD_ECO_PASS=clock $(ECO_RUN) RUN_LOG_NAME_STEM=7_1_eco_clock
 	$(ORFS) do-6_report
 	BMD_ECO_PASS=timing $(ECO_RUN) RUN_LOG_NAME_STEM=7_2_eco_timing
+	$(ORFS) do-6_report
+	BMD_ECO_PASS=hold $(ECO_RUN) RUN_LOG_NAME_STEM=7_3_eco_hold
 	$(ORFS) do-6_report do-gds
 	touch $@
 

@@ -81,8 +81,12 @@ if {$pass eq "clock"} {
   set slow_clock_pins {}
   set needed [expr {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $unbuffered]
     || $slew_misses || $capacitance_misses}]
+} elseif {$pass eq "hold"} {
+  set slow_clock_pins {}
+  set unbuffered {}
+  set needed [expr {$setup_slack < 0 || $hold_slack < 0}]
 } else {
-  utl::error FLW 944 "BMD_ECO_PASS is '$pass', not clock or timing."
+  utl::error FLW 944 "BMD_ECO_PASS is '$pass', not clock, timing or hold."
 }
 
 # NOTHING TO FIX
@@ -170,6 +174,13 @@ if {$pass eq "timing"} {
   repair_design -slew_margin $slew_margin -verbose
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 }
+
+# The full reroute of the timing pass moves hold slack by a few picoseconds either way. The hold
+# pass repairs what that left below 2 ps and routes only the nets it touched, so that the other
+# wires, and their slack as extracted, stay as they are.
+if {$pass eq "hold"} {
+  repair_timing -setup_margin 0 -hold_margin 2 -verbose
+}
 utl::info FLW 934 [format "After repair, before rerouting: setup %.2f ps, hold %.2f ps." \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
@@ -188,16 +199,39 @@ foreach inst $locked {
 }
 
 # WIRES
-# Every signal wire is taken out and detailed routing starts again from the global routes. Routing
-# only the changed nets and their neighbours' nets stalled at 120 markers for 60 passes after the
-# clock pass, where a full detailed route of this block ends with none.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
+# In the clock and timing passes every signal wire is taken out and detailed routing starts again
+# from the global routes. Routing only the changed nets and their neighbours' nets stalled at 120
+# markers for 60 passes after the clock pass, where a full detailed route of this block ends with
+# none. The hold pass takes out the wires of the cells that it added, resized or moved.
+proc destroy_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  return $destroyed
 }
-utl::info FLW 933 "$destroyed signal wires taken out for rerouting."
+
+if {$pass eq "hold"} {
+  set changed_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed [destroy_wires [dict values $changed_nets]]
+  utl::info FLW 945 "[dict size $changed_nets] nets of changed cells, $destroyed wires taken out for rerouting."
+} else {
+  set destroyed [destroy_wires [$block getNets]]
+  utl::info FLW 933 "$destroyed signal wires taken out for rerouting."
+}
 
 # ROUTE
 global_route -end_incremental
@@ -205,14 +239,25 @@ global_route -end_incremental
 # Detailed routing can still stop with DRT-1231 on a pin of an untouched net, since it finds new
 # access points for cells whose neighbours kept theirs. The nets of the pins that it names lose
 # their wires, and routing runs again.
-proc route_eco {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_$::env(BMD_ECO_PASS)_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/7_eco_${pass}_drc.rpt
+proc route_eco {args} {
+  detailed_route -output_drc $::drc_report -verbose 1 {*}$args
 }
 
+proc marker_count {} {
+  set file [open $::drc_report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# An incremental route that stalls is cut short at 30 passes, and every signal wire is then
+# routed again as in the other passes.
 set route_log $::env(LOG_DIR)/7_eco_${pass}_route.log
+set route_options [expr {$pass eq "hold" ? {-droute_end_iter 30} : {}}]
 for {set attempt 1} {1} {incr attempt} {
   file delete $route_log
-  if {![catch {tee -file $route_log route_eco} message]} {
+  if {![catch {tee -file $route_log route_eco {*}$route_options} message]} {
     break
   }
   set file [open $route_log]
@@ -229,6 +274,11 @@ for {set attempt 1} {1} {incr attempt} {
     }
     utl::warn FLW 939 "$name has no access point, [$net getName] is routed again."
   }
+}
+if {$pass eq "hold" && [set markers [marker_count]]} {
+  utl::warn FLW 946 "$markers markers after the incremental route, every signal wire is routed again."
+  destroy_wires [$block getNets]
+  tee -file $::env(LOG_DIR)/7_eco_${pass}_reroute.log route_eco
 }
 repair_antennas
 if {[check_antennas]} {
