@@ -240,8 +240,9 @@ global_route -end_incremental
 # access points for cells whose neighbours kept theirs. The nets of the pins that it names lose
 # their wires, and routing runs again.
 set drc_report $::env(REPORTS_DIR)/7_eco_${pass}_drc.rpt
-proc route_eco {args} {
-  detailed_route -output_drc $::drc_report -verbose 1 {*}$args
+set route_options {}
+proc route_eco {} {
+  detailed_route -output_drc $::drc_report -verbose 1 {*}$::route_options
 }
 
 proc marker_count {} {
@@ -254,10 +255,12 @@ proc marker_count {} {
 # An incremental route that stalls is cut short at 30 passes, and every signal wire is then
 # routed again as in the other passes.
 set route_log $::env(LOG_DIR)/7_eco_${pass}_route.log
-set route_options [expr {$pass eq "hold" ? {-droute_end_iter 30} : {}}]
+if {$pass eq "hold"} {
+  set route_options {-droute_end_iter 30}
+}
 for {set attempt 1} {1} {incr attempt} {
   file delete $route_log
-  if {![catch {tee -file $route_log route_eco {*}$route_options} message]} {
+  if {![catch {tee -file $route_log route_eco} message]} {
     break
   }
   set file [open $route_log]
@@ -278,6 +281,7 @@ for {set attempt 1} {1} {incr attempt} {
 if {$pass eq "hold" && [set markers [marker_count]]} {
   utl::warn FLW 946 "$markers markers after the incremental route, every signal wire is routed again."
   destroy_wires [$block getNets]
+  set route_options {}
   tee -file $::env(LOG_DIR)/7_eco_${pass}_reroute.log route_eco
 }
 repair_antennas
