@@ -58,11 +58,14 @@ handoff: eco
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/jabugo_bmd.gds
 	BMD_ODB=$(RESULTS)/6_final.odb BMD_LEF=$(HANDOFF)/jabugo_bmd.lef BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v \
 	  $(OPENROAD) scripts/handoff_views.tcl
+	mkdir -p $(FLOW_WORK)/views
 	for corner in SS TT FF; do \
 	  cp $(RESULTS)/6_final.spef $(HANDOFF)/jabugo_bmd_$$corner.spef && \
 	  BMD_CORNER=$$corner BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v BMD_SPEF=$(HANDOFF)/jabugo_bmd_$$corner.spef \
-	  BMD_MODEL=$(HANDOFF)/jabugo_bmd_$$corner.lib FLOW_HOME=$(FLOW_HOME) \
-	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/timing_model.tcl || exit 1; \
+	  BMD_MODEL=$(FLOW_WORK)/views/base_$$corner.lib BMD_FIGURES=$(FLOW_WORK)/views/figures_$$corner.txt \
+	  FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/timing_model.tcl && \
+	  $(PYTHON_EXE) scripts/timing_view.py $(FLOW_WORK)/views/base_$$corner.lib $(FLOW_WORK)/views/figures_$$corner.txt \
+	    $(HANDOFF)/jabugo_bmd_$$corner.lib $(HANDOFF)/jabugo_bmd_$${corner}_early.lib || exit 1; \
 	done
 	cp constraints/jabugo_bmd.sdc flow/pin_order.txt $(HANDOFF)/
 

@@ -121,7 +121,7 @@ Power and layers
 Hand-off views
 ==============
 
-The views are built from the routed database by ``make``. The hand-off target of the Makefile is still to be written.
+The views are built from the routed database by ``make handoff`` into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ The views are built from the routed database by ``make``. The hand-off target of
    * - LEF abstract
      - Outline, signal pins on M4 (west, east) and M5 (south, north), supply pins on M9, obstructions up to M6 and the M7 via pads.
    * - Liberty
-     - Timing views at SS, TT and FF, each written in a session of its own. Their figures at the macro pins rest on the typical-only fakeram views and are estimates.
+     - Timing views at SS, TT and FF, each written in a session of its own, as a late view (``jabugo_bmd_SS.lib``) and an early view (``jabugo_bmd_SS_early.lib``). Their figures at the macro pins rest on the typical-only fakeram views and are estimates.
    * - Netlist
      - Gate-level Verilog with the scan chains stitched.
    * - SPEF
@@ -145,3 +145,7 @@ The views are built from the routed database by ``make``. The hand-off target of
      - The order, layer and pitch of the pins on each edge. West and east match.
 
 On every chained path of two abutted instances, the Liberty views must agree with flat timing within 10 ps. The results of that check, like every measured figure, stand in the targets table of the README.
+
+The late and early views differ only in their clock-to-output arcs, which hold the late and the early delay of each output. Both carry the setup and hold margins of every input. The block's own derates are already in these arcs: 5% on cells and nets, 10% on the fakeram macros, on the clock paths inside the block too. The chip reads the late view with ``read_liberty -max`` and the early view with ``read_liberty -min``, and sets no cell derate on ``jabugo_bmd``, only on its own cells and nets. The ``setup_rising`` arc of ``rst_n`` is the plain one, without derates, since that input is bounded by a maximum delay rather than timed to a register. The clock tree arcs of ``clk`` (``min_clock_tree_path`` and ``max_clock_tree_path``) are also without derates.
+
+The views are written with OpenSTA's ``write_timing_model`` and then moved to derated figures, since that command leaves derates out and gives every output its late delay, hold checks included. The same sessions also leave out the constraint file's output loads, because OpenSTA keeps the load with which it first reduced a port net's parasitics, and the plain view would count that load twice (5 ps at FF on ``halo_e_out_data[0]``).

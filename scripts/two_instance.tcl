@@ -13,13 +13,15 @@ set results [input BMD_RESULTS]
 set project [file dirname [file dirname [file normalize [info script]]]]
 
 # DESIGN
-# Flat: two copies of the netlist, each with its own SPEF. Model: two instances of the Liberty view.
+# Flat: two copies of the netlist, each with its own SPEF. Model: two instances of the Liberty view,
+# late for setup and early for hold.
 if {$view eq "flat"} {
   source $project/scripts/corner_libraries.tcl
   read_corner_libraries $corner
   read_verilog [input BMD_NETLIST]
 } else {
-  read_liberty [input BMD_MODEL]
+  read_liberty -max [input BMD_MODEL]
+  read_liberty -min [input BMD_MODEL_EARLY]
 }
 read_verilog $project/tests/two_instance/jabugo_pair.v
 link_design jabugo_pair
@@ -47,12 +49,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
-# write_timing_model leaves derates out of a view's arcs, so the view gets them here like any cell.
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
+# The views' arcs already carry the block's derates, so with views only the channel is derated.
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 if {$view eq "flat"} {
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 }

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Usage: tests/two_instance/run.sh ODB WORK VIEW SPEF
-# VIEW and SPEF are paths with CORNER in place of SS, TT or FF. VIEW "own" writes the views here
-# from the netlist, and an empty SPEF times the netlist without parasitics.
+# VIEW and SPEF are paths with CORNER in place of SS, TT or FF, and each late view has its early
+# view beside it (_early.lib). VIEW "own" writes the views here from the netlist, and an empty SPEF
+# times the netlist without parasitics.
 set -u
 odb=$1
 work=$2
@@ -24,11 +25,15 @@ for corner in SS TT FF; do
 
   if [ "$views" = own ]; then
     view=$work/jabugo_bmd_$corner.lib
-    BMD_CORNER=$corner BMD_NETLIST=$work/jabugo_bmd.v BMD_SPEF=$spef BMD_MODEL=$view \
+    BMD_CORNER=$corner BMD_NETLIST=$work/jabugo_bmd.v BMD_SPEF=$spef BMD_MODEL=$work/base_$corner.lib \
+      BMD_FIGURES=$work/figures_$corner.txt \
       $sta scripts/timing_model.tcl >$work/view_$corner.log 2>&1 || { tail -5 $work/view_$corner.log; status=1; continue; }
+    python3 scripts/timing_view.py $work/base_$corner.lib $work/figures_$corner.txt $view ${view%.lib}_early.lib \
+      || { status=1; continue; }
   else
     view=$(echo "$views" | sed "s/CORNER/$corner/g")
   fi
+  early=${view%.lib}_early.lib
 
   # Flat timing first, then the views, which are judged against it.
   channel=""
@@ -40,14 +45,15 @@ for corner in SS TT FF; do
     BMD_RESULTS=$work/flat_$corner.txt \
     $sta scripts/two_instance.tcl >$work/flat_$corner.log 2>&1 || { tail -5 $work/flat_$corner.log; status=1; continue; }
   grep -i "annotated" $work/flat_$corner.log
-  if [ ! -r "$view" ]; then
+  if [ ! -r "$view" ] || [ ! -r "$early" ]; then
     echo "Flat slack at $corner in ps (net, check, slack, skew, from, to):"
     cat $work/flat_$corner.txt
-    echo "FAIL cannot read $view"
+    echo "FAIL cannot read $view and $early"
     status=1
     continue
   fi
-  BMD_CORNER=$corner BMD_VIEW=model BMD_MODEL=$view BMD_FLAT=$work/flat_$corner.txt BMD_RESULTS=$work/view_$corner.txt \
+  BMD_CORNER=$corner BMD_VIEW=model BMD_MODEL=$view BMD_MODEL_EARLY=$early BMD_FLAT=$work/flat_$corner.txt \
+    BMD_RESULTS=$work/view_$corner.txt \
     $sta scripts/two_instance.tcl >$work/compare_$corner.log 2>&1 || status=1
   cat $work/compare_$corner.log
 done
