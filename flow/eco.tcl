@@ -10,12 +10,12 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
-# The stages before routing keep 8 ps of hold margin. Here 5 ps covers the difference between the
-# flow's timing and sign-off's, which read hold 4 ps worse on the block after an ECO with 2 ps.
-# Slews are repaired down to 10% under the Liberty limit for the same reason (336 ps at sign-off
-# where the flow saw five pins over 320 ps).
+# The stages before routing keep 8 ps of hold margin. Here 10 ps covers the full reroute after the
+# repair, which took the worst endpoint from +5.0 to -0.09 ps in run 12. On the extracted database
+# the flow and sign-off then read the same hold slack. Slews are repaired down to 10% under the
+# Liberty limit, since sign-off read 336 ps where the flow saw five pins over 320 ps.
 set setup_margin 0
-set hold_margin 5
+set hold_margin 10
 set slew_margin 10
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -72,7 +72,8 @@ utl::info FLW 940 [format "%d clock nets with loads over %d ps, %d loads." [dict
 # PASSES
 # The clock pass moves slow clock loads only, and is routed and extracted before the timing pass,
 # so that hold is repaired against the tree as it is routed. Leaves that were late by 70 ps
-# otherwise drew hundreds of hold buffers.
+# otherwise drew hundreds of hold buffers. The hold pass repairs only if the timing pass's reroute
+# left a setup or hold miss.
 set pass $::env(BMD_ECO_PASS)
 if {$pass eq "clock"} {
   set unbuffered {}
@@ -172,14 +173,9 @@ foreach bterm $unbuffered {
 # what the global router's estimate gave.
 if {$pass eq "timing"} {
   repair_design -slew_margin $slew_margin -verbose
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 }
-
-# The full reroute of the timing pass moves hold slack by a few picoseconds either way. The hold
-# pass repairs what that left below 2 ps and routes only the nets it touched, so that the other
-# wires, and their slack as extracted, stay as they are.
-if {$pass eq "hold"} {
-  repair_timing -setup_margin 0 -hold_margin 2 -verbose
+if {$pass ne "clock"} {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 }
 utl::info FLW 934 [format "After repair, before rerouting: setup %.2f ps, hold %.2f ps." \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -199,39 +195,17 @@ foreach inst $locked {
 }
 
 # WIRES
-# In the clock and timing passes every signal wire is taken out and detailed routing starts again
-# from the global routes. Routing only the changed nets and their neighbours' nets stalled at 120
-# markers for 60 passes after the clock pass, where a full detailed route of this block ends with
-# none. The hold pass takes out the wires of the cells that it added, resized or moved.
-proc destroy_wires {nets} {
-  set destroyed 0
-  foreach net $nets {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  return $destroyed
+# Every signal wire is taken out and detailed routing starts again from the global routes. Routing
+# only the changed nets and their neighbours' nets stalled at 120 markers for 60 passes after the
+# clock pass, where a full detailed route of this block ends with none. After 12 hold buffers, each
+# pass of such a route still took 14 minutes on four threads, with 101 markers after the first.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-
-if {$pass eq "hold"} {
-  set changed_nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-  }
-  set destroyed [destroy_wires [dict values $changed_nets]]
-  utl::info FLW 945 "[dict size $changed_nets] nets of changed cells, $destroyed wires taken out for rerouting."
-} else {
-  set destroyed [destroy_wires [$block getNets]]
-  utl::info FLW 933 "$destroyed signal wires taken out for rerouting."
-}
+utl::info FLW 933 "$destroyed signal wires taken out for rerouting."
 
 # ROUTE
 global_route -end_incremental
@@ -239,25 +213,11 @@ global_route -end_incremental
 # Detailed routing can still stop with DRT-1231 on a pin of an untouched net, since it finds new
 # access points for cells whose neighbours kept theirs. The nets of the pins that it names lose
 # their wires, and routing runs again.
-set drc_report $::env(REPORTS_DIR)/7_eco_${pass}_drc.rpt
-set route_options {}
 proc route_eco {} {
-  detailed_route -output_drc $::drc_report -verbose 1 {*}$::route_options
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_$::env(BMD_ECO_PASS)_drc.rpt -verbose 1
 }
 
-proc marker_count {} {
-  set file [open $::drc_report]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
-
-# An incremental route that stalls is cut short at 30 passes, and every signal wire is then
-# routed again as in the other passes.
 set route_log $::env(LOG_DIR)/7_eco_${pass}_route.log
-if {$pass eq "hold"} {
-  set route_options {-droute_end_iter 30}
-}
 for {set attempt 1} {1} {incr attempt} {
   file delete $route_log
   if {![catch {tee -file $route_log route_eco} message]} {
@@ -277,12 +237,6 @@ for {set attempt 1} {1} {incr attempt} {
     }
     utl::warn FLW 939 "$name has no access point, [$net getName] is routed again."
   }
-}
-if {$pass eq "hold" && [set markers [marker_count]]} {
-  utl::warn FLW 946 "$markers markers after the incremental route, every signal wire is routed again."
-  destroy_wires [$block getNets]
-  set route_options {}
-  tee -file $::env(LOG_DIR)/7_eco_${pass}_reroute.log route_eco
 }
 repair_antennas
 if {[check_antennas]} {
