@@ -130,5 +130,14 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - -0.09
      - 0
      - 0
-     -
-     -
+     - 14,070
+     - 63,581
+   * - :doc:`13_clean_signoff`
+     - ``make signoff`` from a clean checkout, three-pass ECO, sign-off passes
+     - +5.12
+     - 0
+     - +5.44
+     - 0
+     - 0
+     - 14,119
+     - 64,242
