@@ -1,7 +1,7 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` ran in one piece from a fresh clone at commit de37fa1, with an empty build folder and eight threads: synthesis, floorplan, placement, the tree, routing, the ECO in three passes, the hand-off views, the whole sign-off run and our own checks. It took 3 hours 26 minutes. Its first 12 minutes shared the machine with CI, and its first two hours with a stray four-thread test session, which slowed those stages but changes no result, since every run pins its thread count. Every sign-off check passed on the database that it built. The run's own verdict was FAIL, and only because the pending row for run 12's hold miss had nothing left under it. With the rows removed (commit 543c166), ``signoff run signoff/jabugo_bmd.toml --out build/signoff/record -j 8 --record`` on the same build gave the verdict below and wrote ``runs/signoff.csv``.
+``make signoff`` ran in one piece from a fresh clone at commit de37fa1, with an empty build folder and eight threads: synthesis, floorplan, placement, the tree, routing, the ECO in three passes, the hand-off views, the whole sign-off run and our own checks. It took 3 hours 26 minutes. Its first 12 minutes shared the machine with CI, and its first 40 minutes with a four-thread test session that had not been stopped, which slowed those stages but changes no result, since every run pins its thread count. Every item that sign-off judged on the database passed. The run's own verdict was FAIL, and only because the pending row for run 12's hold miss had nothing left under it. With the rows removed (commit 543c166), ``signoff run signoff/jabugo_bmd.toml --out build/signoff/record -j 8 --record`` on the same build gave the verdict below and wrote ``runs/signoff.csv``.
 
 Changes since run 12
 --------------------
