@@ -185,7 +185,7 @@ A first version of the hold pass routed only the nets of the cells that it added
 CI
 --
 
-``.ci/run`` passed from a clean clone at commit de37fa1 in 10.6 minutes with an empty HOME, beside this run's synthesis and placement.
+``.ci/run`` passed from a clean clone at commit de37fa1 in 10.6 minutes with an empty HOME, beside this run's synthesis and placement, and at commit 28710a6, with the pending rows removed, in 12.7 minutes.
 
 Not run
 -------
