@@ -92,7 +92,7 @@ class Case:
         self.stream_late = low + length
         return low + length
 
-    def send(self, beats, at=None, after=0, gap=0.0, pause=0.0, stand_in=None, stand_in_at=None, note=""):
+    def send(self, beats, at=None, after=0, gap=0.0, pause=0.0, stand_in=None, stand_in_at=None, prompt=(), note=""):
         """Queue a packet. `after` is the step that frees its slot, `gap` the chance of an idle cycle before a beat.
 
         The start is estimated twice: `start` as soon as the stream allows, which
@@ -104,7 +104,8 @@ class Case:
         held until the row has surely ended and the model, which does not see
         them, still gets the next packet at the cycle it is offered.
         `stand_in` is given to the model in place of `beats`, offered at
-        `stand_in_at` if that is given.
+        `stand_in_at` if that is given. The beats whose indices are in
+        `prompt` must be taken in the cycle in which they are first offered.
         """
         if at is not None:
             self.stream.append(("wait", at))
@@ -133,8 +134,8 @@ class Case:
                 if self.rng.random() < pause:
                     gaps[index] = self.rng.randint(2, 6)
         paused = sum(gaps) if pause else 0
-        for (data, last), idle in zip(beats, gaps):
-            self.stream.append(("beat", data, last, idle))
+        for index, ((data, last), idle) in enumerate(zip(beats, gaps)):
+            self.stream.append(("beat", data, last, idle, index in prompt))
 
         start = max(self.offered, self.stream_free, after)
         end = start + (253 + extra if row and beats[-1][1] else len(beats)) + sum(gaps)
@@ -165,12 +166,13 @@ class Case:
         if pair_row is not None:
             self.pair_start.setdefault(pair_row, cycle)
 
-    def frame(self, side, first, tag, words, length=3):
+    def frame(self, side, first, tag, words, length=3, model_first=None):
+        """A frame on the pins from `first`. The model sees it from `model_first` if that is given."""
         self.last_frame[side] = max(self.last_frame[side], first + length)
         data = [tag & 0xFFFF] + list(words)
         while len(data) < length:
             data.append(self.rng.getrandbits(64))
-        self.halo[side].append((first, data[:length]))
+        self.halo[side].append((first, data[:length], first if model_first is None else model_first))
 
     def row(self, number, pixels, **options):
         options.setdefault("note", f"row {number}")
@@ -251,7 +253,7 @@ class Case:
         for packet in self.packets:
             events.append((packet["model_offered"], 2, len(events), "packet", packet))
         for side in "we":
-            for first, words in self.halo[side]:
+            for _, words, first in self.halo[side]:
                 events.append((first, 3, len(events), "halo", (side, first, words)))
         for cycle, pass_index, pair in self.strobes:
             # A strobe is taken from the second cycle after the release on. Earlier ones in a
@@ -319,8 +321,8 @@ class Case:
             if entry[0] == "wait":
                 stream.append((1 << 76) | entry[1])
             else:
-                _, data, last, idle = entry
-                stream.append((int(last) << 72) | (idle << 64) | data)
+                _, data, last, idle, prompt = entry
+                stream.append((int(prompt) << 73) | (int(last) << 72) | (idle << 64) | data)
         files["stream"] = stream
 
         strobes = sorted(self.strobes)
@@ -347,7 +349,7 @@ class Case:
         for side in "we":
             words = []
             frames = sorted(self.halo[side])
-            for first, data in frames:
+            for first, data, _ in frames:
                 for offset, word in enumerate(data):
                     words.append((first + offset, word))
             for earlier, later in zip(words, words[1:]):
@@ -869,8 +871,30 @@ def halo_test():
             east = None
         case.frames(neighbours, row, west=west, east=east)
 
-    case.end_cycle = strobes[-1] + 40
-    case.checkpoint(strobes[-1] + 36)
+    # The west side is on again for rows 23 and 24. While the literal row 23
+    # writes a word a cycle, the west neighbour sends four frames for row 23,
+    # each followed after two idle cycles by a frame for row 24, which lands
+    # in the free slot 0. The decompressor writes one macro of slot 3 a cycle
+    # and the west side goes first, so each frame for row 23 is written in the
+    # two cycles after it is buffered, before the next tag is seen, and none
+    # is dropped. The model allows such a frame five cycles, the interface's
+    # bound, and rejects the case as open, so it gets each frame three cycles
+    # early. The frames start 17 cycles apart, so that they meet the even and
+    # the odd macro first alike.
+    case.write(CONTROL, RUN | HALO_W_EN, at=case.mid(max(case.quiet(), strobes[-1]) + 1))
+    case.row(23, random_row(rng))
+    case.row(24, run_row(rng, 6, 16))
+    for index in range(4):
+        first = case.row_start[23] + 60 + 17 * index
+        case.frame("w", first, 23, neighbours.of(23)["w"], model_first=first - 3)
+        case.frame("w", first + 5, 24, neighbours.of(24)["w"])
+    case.checkpoint(case.mid(case.quiet() + model.FLAG_LAG + 2))
+    tail = align(case.row_done[24] + 8)
+    for index in range(8):
+        case.strobe(tail + PASS_CYCLES * index, index % 4, 23)
+
+    case.end_cycle = tail + PASS_CYCLES * 8 + 40
+    case.checkpoint(case.end_cycle - 4)
     return case
 
 
@@ -1043,7 +1067,20 @@ def arith_test():
             case.strobe(first + 16 * index, index % 4, pair + index // 8, pair_row=pair + index // 8)
         case.hold_stream(first + 16 * 16 + 32)
         pair += 2
-    case.end_cycle = case.stream_free + 8
+
+    # Row 11 fills its decompressor buffer a word a beat and ends on a beat
+    # of 128 pixels, which is appended at once and then written for eight
+    # cycles. Row 12 follows with no idle cycle. Its first four payload beats
+    # fill the decompressor's stages, which row 11's last beat has left, and
+    # the input slice holds two more, so of beats 1 to 6 only beat 3 waits,
+    # for the cycle in which the header is decided. The interface leaves the
+    # stream's stalls open, so this holds the block to its own ready rule.
+    # With beat 3 marked as well, the run fails on this RTL.
+    codes = [(gray % 16) << 4 | 1 for gray in range(1952)] + [(gray % 16) << 4 | 15 for gray in range(8)]
+    assert run_cost(codes) == 16 * 252
+    case.row_beats(11, run_code_packet(11, codes), note="row 11 ending on a long beat")
+    case.row(12, random_row(rng), prompt=(1, 2, 4, 5, 6), note="row 12 right behind row 11")
+    case.end_cycle = case.quiet() + model.FLAG_LAG + 8
     case.checkpoint(case.end_cycle - 4)
     return case
 
