@@ -53,11 +53,15 @@ $(RESULTS)/7_eco.done: flow/eco.tcl
 
 # ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction.
 HANDOFF := $(CURDIR)/build/handoff
+ABSTRACT := $(FLOW_WORK)/abstract
 handoff: eco
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF) $(ABSTRACT)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/jabugo_bmd.gds
-	BMD_ODB=$(RESULTS)/6_final.odb BMD_LEF=$(HANDOFF)/jabugo_bmd.lef BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v \
-	  $(OPENROAD) scripts/handoff_views.tcl
+	BMD_ODB=$(RESULTS)/6_final.odb BMD_LEF=$(ABSTRACT)/jabugo_bmd_plain.lef BMD_LAYOUT=$(ABSTRACT)/layout.txt \
+	  BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v $(OPENROAD) scripts/handoff_views.tcl
+	python3 scripts/lef_abstract.py $(ABSTRACT)/jabugo_bmd_plain.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(HANDOFF)/jabugo_bmd.lef
+	python3 scripts/check_lef.py $(HANDOFF)/jabugo_bmd.lef flow/pin_order.txt $(ABSTRACT)/layout.txt
 	mkdir -p $(FLOW_WORK)/views
 	for corner in SS TT FF; do \
 	  cp $(RESULTS)/6_final.spef $(HANDOFF)/jabugo_bmd_$$corner.spef && \
