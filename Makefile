@@ -54,8 +54,9 @@ $(RESULTS)/7_eco.done: flow/eco.tcl
 # ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction.
 HANDOFF := $(CURDIR)/build/handoff
 ABSTRACT := $(FLOW_WORK)/abstract
+PLAIN_SDC := $(FLOW_WORK)/plain_sdc
 handoff: eco
-	mkdir -p $(HANDOFF) $(ABSTRACT)
+	mkdir -p $(HANDOFF) $(ABSTRACT) $(PLAIN_SDC)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/jabugo_bmd.gds
 	BMD_ODB=$(RESULTS)/6_final.odb BMD_LEF=$(ABSTRACT)/jabugo_bmd_plain.lef BMD_LAYOUT=$(ABSTRACT)/layout.txt \
 	  BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v $(OPENROAD) scripts/handoff_views.tcl
@@ -72,6 +73,19 @@ handoff: eco
 	    $(HANDOFF)/jabugo_bmd_$$corner.lib $(HANDOFF)/jabugo_bmd_$${corner}_early.lib || exit 1; \
 	done
 	cp constraints/jabugo_bmd.sdc flow/pin_order.txt $(HANDOFF)/
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    BMD_MODE=$$mode BMD_CORNER=$$corner BMD_ODB=$(RESULTS)/6_final.odb BMD_SPEF=$(RESULTS)/6_final.spef \
+	    BMD_LIBERTY=$(PLAIN_SDC)/liberty BMD_SDC=$(PLAIN_SDC)/jabugo_bmd_$${mode}_$$corner.sdc \
+	    BMD_FIGURES=$(PLAIN_SDC)/figures_$${mode}_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	      $(OPENROAD) scripts/plain_sdc.tcl || exit 1; \
+	  done; \
+	  cp $(PLAIN_SDC)/jabugo_bmd_$${mode}_SS.sdc $(HANDOFF)/jabugo_bmd_$$mode.sdc; \
+	done
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_sdc.py --netlist $(HANDOFF)/jabugo_bmd.v \
+	  --spef $(HANDOFF)/jabugo_bmd_CORNER.spef --sdc $(HANDOFF)/jabugo_bmd_MODE.sdc \
+	  --figures $(PLAIN_SDC)/figures_MODE_CORNER.txt --liberty $(PLAIN_SDC)/liberty --logs $(PLAIN_SDC) \
+	  --threads $(NUM_CORES)
 
 # Core outline for 48% at floorplan, from the synthesized netlist with scan flops counted
 outline: synth
