@@ -55,6 +55,7 @@ $(RESULTS)/7_eco.done: flow/eco.tcl
 HANDOFF := $(CURDIR)/build/handoff
 ABSTRACT := $(FLOW_WORK)/abstract
 PLAIN_SDC := $(FLOW_WORK)/plain_sdc
+KIT_GDS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 handoff: eco
 	mkdir -p $(HANDOFF) $(ABSTRACT) $(PLAIN_SDC)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/jabugo_bmd.gds
@@ -86,6 +87,11 @@ handoff: eco
 	  --spef $(HANDOFF)/jabugo_bmd_CORNER.spef --sdc $(HANDOFF)/jabugo_bmd_MODE.sdc \
 	  --figures $(PLAIN_SDC)/figures_MODE_CORNER.txt --liberty $(PLAIN_SDC)/liberty --logs $(PLAIN_SDC) \
 	  --threads $(NUM_CORES)
+	for corner in SS TT FF; do \
+	  BMD_CORNER=$$corner BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_netlist.tcl || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/jabugo_bmd.gds $(ABSTRACT)/layout.txt --kit $(KIT_GDS)
 
 # Core outline for 48% at floorplan, from the synthesized netlist with scan flops counted
 outline: synth
