@@ -132,7 +132,7 @@ The views are built from the routed database by ``make handoff`` into ``build/ha
    * - GDS
      - Full layout of the macro.
    * - LEF abstract
-     - Outline, signal pins on M4 (west, east) and M5 (south, north), supply pins on M9, obstructions up to M6 and the M7 via pads.
+     - Outline, signal pins on M4 (west, east) and M5 (south, north) and supply pins on M9. M1 to M6 are obstructed over the whole block except a cut around each signal pin, M7 only at the via pads (their true rectangles), and M8 at the supply straps.
    * - Liberty
      - Timing views at SS, TT and FF, each written in a session of its own, as a late view (``jabugo_bmd_SS.lib``) and an early view (``jabugo_bmd_SS_early.lib``). Their figures at the macro pins rest on the typical-only fakeram views and are estimates.
    * - Netlist
@@ -140,12 +140,64 @@ The views are built from the routed database by ``make handoff`` into ``build/ha
    * - SPEF
      - Parasitics of the routed macro.
    * - SDC
-     - The block's constraints, arranged by clock and interface, for modes ``func`` and ``shift``.
+     - The block's constraints, arranged by clock and interface, for modes ``func`` and ``shift`` (``jabugo_bmd.sdc``), and the same constraints as plain SDC, one file per mode (``jabugo_bmd_func.sdc``, ``jabugo_bmd_shift.sdc``).
    * - Pin order
      - The order, layer and pitch of the pins on each edge. West and east match.
+
+Each view is checked by ``make handoff`` before it is handed on. The LEF must match the pin order, obstruct no pin and hold no M7 shape but the via pads of the database. The netlist must link at SS, TT and FF with no cell left without a Liberty view. The GDS must contain only the kit's standard cells, the two fakeram cells (eight ``fakeram7_128x64`` and two ``fakeram7_64x256`` instances), the block's vias and its top cell. The fakeram cells in the GDS are empty, as in the kit, so the memories' own layout must be merged by the chip.
 
 On every chained path of two abutted instances, the Liberty views must agree with flat timing within 10 ps. The results of that check, like every measured figure, stand in the targets table of the README.
 
 The late and early views differ only in their clock-to-output arcs, which hold the late and the early delay of each output. Both carry the setup and hold margins of every input. The block's own derates are already in these arcs: 5% on cells and nets, 10% on the fakeram macros, on the clock paths inside the block too. The chip reads the late view with ``read_liberty -max`` and the early view with ``read_liberty -min``, and sets no cell derate on ``jabugo_bmd``, only on its own cells and nets. The ``setup_rising`` arc of ``rst_n`` is the plain one, without derates, since that input is bounded by a maximum delay rather than timed to a register. The clock tree arcs of ``clk`` (``min_clock_tree_path`` and ``max_clock_tree_path``) are also without derates.
 
 The views are written with OpenSTA's ``write_timing_model`` and then moved to derated figures, since that command leaves derates out and gives every output its late delay, hold checks included. The same sessions also leave out the constraint file's output loads, because OpenSTA keeps the load with which it first reduced a port net's parasitics, and the plain view would count that load twice (5 ps at FF on ``halo_e_out_data[0]``).
+
+LEF abstract
+============
+
+In the abstract, M1 to M6 are one obstruction over the block, with a cut around each signal pin that is the pin grown by the layer's minimum spacing (24 nm on M4 and M5). The chip's router can therefore reach every pin from the edge and finds no other shape of the block in the cut. M7 holds only the 593 via pads of the supply stacks (0.544 by 0.288 um, 92.9 um2 in all), so the chip routes freely over the array on M7 elsewhere. The M8 straps are obstructions. The M9 straps are the ports of ``VDD`` and ``VSS``, together with 40 nm stubs of the M8 straps where they meet the west and east edges.
+
+Plain constraints
+=================
+
+The block's own SDC sources a helper of our sign-off tool, which measures the clock tree of the routed block, so it cannot be read without that tool. The plain files hold the same constraints for one mode each. They are written by OpenSTA's ``write_sdc`` in a session that reads the routed block at SS with its SPEF and the block's SDC in that mode, exactly as sign-off reads it. Times are in ps and loads in fF, as the kit's Liberty gives them.
+
+- The mode is resolved. ``func`` holds ``scan_en`` at 0 and ``shift`` at 1, with the clock at 893 ps and 5 ns.
+- Port delays keep their fractions of the period (for example 491.15 ps, 55% of 893 ps) and count from the register whose clock arrival is nearest the tree's mean arrival, given as ``-reference_pin`` (``u_row_window.even_address[2][0]$_DFFE_PP_/CLK``). The mean arrival is therefore not a number in the files, and the reference register carries it at every corner. At FF this register is clocked 3.8 ps after the mean (206.3 against 202.5 ps), where sign-off's own FF session picks another register.
+- The reset bound (``set_max_delay -ignore_clock_latency`` from ``rst_n``) is a number that contains the mean arrival at SS, 998.130 ps in ``func`` and 3096.280 ps in ``shift``. Sign-off resolves it at every corner, and at FF it is 93.8 ps tighter there. The ``rst_n`` path is the worst setup path at FF under sign-off, so a chip that times the plain files at FF reads that path 93.8 ps easier.
+- The clock is propagated, since the files describe the routed block.
+
+We time them in OpenSTA with recovery and removal checks and clock-gating checks enabled. The kit's clock gates (``ICG*``) have a conditional falling arc from ``CLK`` to ``GCLK`` beside their unconditional one, and when ``scan_en`` is held at 1 OpenSTA disables the unconditional arc, which is the only rising one. The kit's sequential Liberty must therefore be read without the ``when`` of that falling arc in ``shift`` mode, or the 9,720 endpoints behind clock gates are left unconstrained. We read it that way in every mode, which leaves the ``func`` figures unchanged.
+
+``make handoff`` reads each plain file with the hand-off netlist, the hand-off SPEF and the kit's Liberty and fakeram views at SS and FF, and fails on any error or warning, on any endpoint that ``check_setup`` reports, or on a worst slack more than 2 ps from the session that reads the block's SDC as sign-off does. On the run 13 block the two agree within 0.001 ps, and both give sign-off's own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, plain SDC (ps)
+     - Setup, sign-off (ps)
+     - Hold, plain SDC (ps)
+     - Hold, sign-off (ps)
+   * - ``func`` SS
+     - +5.117
+     - +5.117
+     - +15.977
+     - +15.977
+   * - ``func`` FF
+     - +191.465
+     - +142.692
+     - +5.442
+     - +5.442
+   * - ``shift`` SS
+     - +58.494
+     - +58.493
+     - +15.977
+     - +15.977
+   * - ``shift`` FF
+     - +232.182
+     - +142.693
+     - +5.442
+     - +5.442
+
+The setup figures at FF differ by the reset bound above. TT was not timed with the plain files.

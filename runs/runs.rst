@@ -141,3 +141,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 14,119
      - 64,242
+   * - :doc:`14_handoff_views`
+     - hand-off views of run 13 rebuilt with the new abstract and plain SDC, and checked
+     - +5.12
+     - 0
+     - +5.44
+     -
+     -
+     - 14,119
+     - 64,242
