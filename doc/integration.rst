@@ -160,7 +160,7 @@ In the abstract, M1 to M6 are one obstruction over the block, with a cut around 
 Plain constraints
 =================
 
-The block's own SDC sources a helper of our sign-off tool, which measures the clock tree of the routed block, so it cannot be read without that tool. The plain files hold the same constraints for one mode each. They are written by OpenSTA's ``write_sdc`` in a session that reads the routed block at SS with its SPEF and the block's SDC in that mode, exactly as sign-off reads it. Times are in ps and loads in fF, as the kit's Liberty gives them.
+The block's own SDC sources a Tcl file of our sign-off tool, which measures the clock tree of the routed block, so it cannot be read without that tool. The plain files hold the same constraints for one mode each. They are written by OpenSTA's ``write_sdc`` in a session that reads the routed block at SS with its SPEF and the block's SDC in that mode, exactly as sign-off reads it. Times are in ps and loads in fF, as the kit's Liberty gives them.
 
 - The mode is resolved. ``func`` holds ``scan_en`` at 0 and ``shift`` at 1, with the clock at 893 ps and 5 ns.
 - Port delays keep their fractions of the period (for example 491.15 ps, 55% of 893 ps) and count from the register whose clock arrival is nearest the tree's mean arrival, given as ``-reference_pin`` (``u_row_window.even_address[2][0]$_DFFE_PP_/CLK``). The mean arrival is therefore not a number in the files, and the reference register carries it at every corner. At FF this register is clocked 3.8 ps after the mean (206.3 against 202.5 ps), where sign-off's own FF session picks another register.

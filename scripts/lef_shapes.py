@@ -160,7 +160,7 @@ def read_layers(path):
     return layers
 
 
-# Shared area, not only an edge
+# Common area, not only an edge
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
