@@ -53,11 +53,17 @@ $(RESULTS)/7_eco.done: flow/eco.tcl
 
 # ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction.
 HANDOFF := $(CURDIR)/build/handoff
+ABSTRACT := $(FLOW_WORK)/abstract
+PLAIN_SDC := $(FLOW_WORK)/plain_sdc
+KIT_GDS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 handoff: eco
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF) $(ABSTRACT) $(PLAIN_SDC)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/jabugo_bmd.gds
-	BMD_ODB=$(RESULTS)/6_final.odb BMD_LEF=$(HANDOFF)/jabugo_bmd.lef BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v \
-	  $(OPENROAD) scripts/handoff_views.tcl
+	BMD_ODB=$(RESULTS)/6_final.odb BMD_LEF=$(ABSTRACT)/jabugo_bmd_plain.lef BMD_LAYOUT=$(ABSTRACT)/layout.txt \
+	  BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v $(OPENROAD) scripts/handoff_views.tcl
+	python3 scripts/lef_abstract.py $(ABSTRACT)/jabugo_bmd_plain.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(HANDOFF)/jabugo_bmd.lef
+	python3 scripts/check_lef.py $(HANDOFF)/jabugo_bmd.lef flow/pin_order.txt $(ABSTRACT)/layout.txt
 	mkdir -p $(FLOW_WORK)/views
 	for corner in SS TT FF; do \
 	  cp $(RESULTS)/6_final.spef $(HANDOFF)/jabugo_bmd_$$corner.spef && \
@@ -68,6 +74,24 @@ handoff: eco
 	    $(HANDOFF)/jabugo_bmd_$$corner.lib $(HANDOFF)/jabugo_bmd_$${corner}_early.lib || exit 1; \
 	done
 	cp constraints/jabugo_bmd.sdc flow/pin_order.txt $(HANDOFF)/
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    BMD_MODE=$$mode BMD_CORNER=$$corner BMD_ODB=$(RESULTS)/6_final.odb BMD_SPEF=$(RESULTS)/6_final.spef \
+	    BMD_LIBERTY=$(PLAIN_SDC)/liberty BMD_SDC=$(PLAIN_SDC)/jabugo_bmd_$${mode}_$$corner.sdc \
+	    BMD_FIGURES=$(PLAIN_SDC)/figures_$${mode}_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	      $(OPENROAD) scripts/plain_sdc.tcl || exit 1; \
+	  done; \
+	  cp $(PLAIN_SDC)/jabugo_bmd_$${mode}_SS.sdc $(HANDOFF)/jabugo_bmd_$$mode.sdc; \
+	done
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_sdc.py --netlist $(HANDOFF)/jabugo_bmd.v \
+	  --spef $(HANDOFF)/jabugo_bmd_CORNER.spef --sdc $(HANDOFF)/jabugo_bmd_MODE.sdc \
+	  --figures $(PLAIN_SDC)/figures_MODE_CORNER.txt --liberty $(PLAIN_SDC)/liberty --logs $(PLAIN_SDC) \
+	  --threads $(NUM_CORES)
+	for corner in SS TT FF; do \
+	  BMD_CORNER=$$corner BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_netlist.tcl || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/jabugo_bmd.gds $(ABSTRACT)/layout.txt --kit $(KIT_GDS)
 
 # Core outline for 48% at floorplan, from the synthesized netlist with scan flops counted
 outline: synth
