@@ -34,6 +34,14 @@ set_propagated_clock [all_clocks]
 rename set_load {}
 rename port_load set_load
 
+# SCAN ENABLE
+# The func constraints hold scan_en at 0, which leaves it without arcs, so it is released here and the
+# view carries its setup and hold checks for the switch between shift and capture. The other ports
+# time the same in func and shift. A session of mode shift is no substitute, because with scan_en at 1
+# OpenSTA turns off the kit clock gate's rising CLK to GCLK arc, and the registers behind the gates
+# (scan_out[7]'s among them) lose their clock.
+unset_case_analysis [get_ports scan_en]
+
 # BASE VIEW
 # write_timing_model leaves the derates out and gives every arc its late value, hold checks at the
 # chip included. Its arcs are kept as the base, and the figures below move them to the derated late
@@ -45,7 +53,7 @@ write_timing_model -library_name jabugo_bmd_$corner -cell_name jabugo_bmd $::env
 # a port give its check margins and its clock-to-output delays.
 set inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk rst_n scan_en}} {
+  if {[get_full_name $port] ni {clk rst_n}} {
     lappend inputs $port
   }
 }

@@ -2,13 +2,17 @@
 """Move the arcs of a view from write_timing_model to the derated figures of scripts/timing_model.tcl.
 
 The late view gets the late clock-to-output delays and the early view the early ones, for reading
-with read_liberty -max and -min. Both get the derated setup and hold margins.
+with read_liberty -max and -min. Both get the derated setup and hold margins. A base view in which an
+input other than the clock has no setup check, or an output no clock-to-output arc, is refused. Run 13's
+base view at SS fails on scan_en.
 Usage: timing_view.py BASE.lib FIGURES.txt LATE.lib EARLY.lib
 """
 import re
 import sys
 
 PIN = re.compile(r'^    pin\("(.+)"\) \{$')
+BUS = re.compile(r'^    bus\("(.+)"\) \{$')
+DIRECTION = re.compile(r'^\s*direction : (\w+);$')
 TIMING = re.compile(r'^      timing\(\) \{$')
 TYPE = re.compile(r'^\s*timing_type : (\w+);$')
 TABLE = re.compile(r'^(\s*)(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\) \{$')
@@ -42,6 +46,36 @@ def read_figures(path):
         if len(values) != len(loads):
             fail(f'{path}: {" ".join(key)} has {len(values)} delays for {len(loads)} loads')
     return loads, delays, margins
+
+
+def uncovered(lines):
+    pins = {}
+    pin = None
+    for line in lines:
+        if BUS.match(line):
+            pin = None
+        match = PIN.match(line)
+        if match:
+            pin = match.group(1)
+            pins[pin] = {'direction': None, 'clock': False, 'types': set()}
+        elif pin:
+            direction = DIRECTION.match(line)
+            kind = TYPE.match(line)
+            if direction and pins[pin]['direction'] is None:
+                pins[pin]['direction'] = direction.group(1)
+            elif kind:
+                pins[pin]['types'].add(kind.group(1))
+            elif line.strip() == 'clock : true;':
+                pins[pin]['clock'] = True
+    missing = []
+    for name, pin in pins.items():
+        if pin['direction'] == 'input' and not pin['clock'] and 'setup_rising' not in pin['types']:
+            missing.append(f'{name} (no setup check)')
+        elif pin['direction'] == 'output' and 'rising_edge' not in pin['types']:
+            missing.append(f'{name} (no clock-to-output arc)')
+        elif pin['direction'] not in ('input', 'output'):
+            missing.append(f'{name} (direction {pin["direction"]})')
+    return pins, missing
 
 
 def rewrite_group(lines, pin, side, loads, delays, used):
@@ -134,6 +168,12 @@ def main():
     library = re.compile(r'^library \((\w+)\) \{$')
     if not library.match(lines[0]):
         fail(f'{base} does not open with a library group')
+
+    pins, missing = uncovered(lines)
+    if not pins:
+        fail(f'{base} has no pins')
+    if missing:
+        fail(f'{base}: {len(missing)} of {len(pins)} ports without arcs: {", ".join(missing[:4])}')
 
     used = set()
     for side, view in (('late', late), ('early', early)):
