@@ -134,7 +134,7 @@ The views are built from the routed database by ``make handoff`` into ``build/ha
    * - LEF abstract
      - Outline, signal pins on M4 (west, east) and M5 (south, north), supply pins on M9, obstructions up to M6 and the M7 via pads.
    * - Liberty
-     - Timing views at SS, TT and FF, each written in a session of its own, as a late view (``jabugo_bmd_SS.lib``) and an early view (``jabugo_bmd_SS_early.lib``). Their figures at the macro pins rest on the typical-only fakeram views and are estimates.
+     - Timing views at SS, TT and FF for both modes, each corner written in a session of its own, as a late view (``jabugo_bmd_SS.lib``) and an early view (``jabugo_bmd_SS_early.lib``). Their figures at the macro pins rest on the typical-only fakeram views and are estimates.
    * - Netlist
      - Gate-level Verilog with the scan chains stitched.
    * - SPEF
@@ -146,6 +146,59 @@ The views are built from the routed database by ``make handoff`` into ``build/ha
 
 On every chained path of two abutted instances, the Liberty views must agree with flat timing within 10 ps. The results of that check, like every measured figure, stand in the targets table of the README.
 
-The late and early views differ only in their clock-to-output arcs, which hold the late and the early delay of each output. Both carry the setup and hold margins of every input. The block's own derates are already in these arcs: 5% on cells and nets, 10% on the fakeram macros, on the clock paths inside the block too. The chip reads the late view with ``read_liberty -max`` and the early view with ``read_liberty -min``, and sets no cell derate on ``jabugo_bmd``, only on its own cells and nets. The ``setup_rising`` arc of ``rst_n`` is the plain one, without derates, since that input is bounded by a maximum delay rather than timed to a register. The clock tree arcs of ``clk`` (``min_clock_tree_path`` and ``max_clock_tree_path``) are also without derates.
+Liberty views
+-------------
+
+The chip reads one pair of views per corner, in functional mode and in scan shift alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 27 33 15 15
+
+   * - Corner
+     - ``read_liberty -max``
+     - ``read_liberty -min``
+     - Insertion, rise (ps)
+     - Insertion, fall (ps)
+   * - SS
+     - ``jabugo_bmd_SS.lib``
+     - ``jabugo_bmd_SS_early.lib``
+     - 257.3 to 316.6
+     - 284.9 to 346.6
+   * - TT
+     - ``jabugo_bmd_TT.lib``
+     - ``jabugo_bmd_TT_early.lib``
+     - 207.2 to 253.4
+     - 222.6 to 272.7
+   * - FF
+     - ``jabugo_bmd_FF.lib``
+     - ``jabugo_bmd_FF_early.lib``
+     - 178.0 to 220.6
+     - 187.5 to 236.6
+
+The insertion delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, the same in the late and the early view, read from the views of run 13. In a tool that times each mode and corner as a scene of its own (OpenSTA's ``define_scene`` with ``-liberty_max`` and ``-liberty_min``), the func and shift scenes of a corner name the same two files.
+
+The late and early views differ only in their clock-to-output arcs, which hold the late and the early delay of each output. Both carry the setup and hold margins of every input. The block's own derates are already in these arcs: 5% on cells and nets, 10% on the fakeram macros, on the clock paths inside the block too. The chip sets no cell derate on ``jabugo_bmd``, only on its own cells and nets. The ``setup_rising`` arc of ``rst_n`` is the plain one, without derates, since that input is bounded by a maximum delay rather than timed to a register. The clock tree arcs are also without derates.
+
+Each view is written in mode ``func`` with the case analysis on ``scan_en`` removed, so it carries the arcs of both modes. ``scan_in`` has its setup and hold checks and ``scan_out`` its clock-to-output arcs in either mode, because the kit's scan flops keep unconditional check arcs on ``SI`` and ``D``. On run 13's netlist, sessions of mode ``func`` and mode ``shift`` give every port the same figures within 0.01 ps at all three corners, with the one exception described below. Both modes hold ``scan_en`` constant, so its setup and hold checks come from the release alone. They serve the switch between shift and capture at the 200 MHz shift clock, and the chip's case analysis (0 in func, 1 in shift) turns them off in the two modes. The figures below come from views written this way on run 13's hand-off netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``scan_en`` setup, rise and fall (ps)
+     - ``scan_en`` hold, rise and fall (ps)
+   * - SS
+     - 860.3, 837.8
+     - 184.6, 186.7
+   * - TT
+     - 603.2, 636.4
+     - 166.4, 172.9
+   * - FF
+     - 471.5, 524.3
+     - 155.5, 159.8
+
+No separate shift view is written. In a session of mode ``shift``, with ``scan_en`` at 1, OpenSTA switches off the unconditional rising ``CLK`` to ``GCLK`` arc of the kit's clock gate (``ICGx2``, seven in the block) and keeps only a conditional falling arc. The 3,712 registers behind the gates then have no rising clock, and ``scan_out[7]``, which one of them drives, loses its clock-to-output arc. The view generation refuses a view in which an input other than the clock has no setup check or an output has no clock-to-output arc. At SS it refused run 13's base view for ``scan_en``, and a view written in mode ``shift`` for ``scan_en`` and ``scan_out[7]``.
 
 The views are written with OpenSTA's ``write_timing_model`` and then moved to derated figures, since that command leaves derates out and gives every output its late delay, hold checks included. The same sessions also leave out the constraint file's output loads, because OpenSTA keeps the load with which it first reduced a port net's parasitics, and the plain view would count that load twice (5 ps at FF on ``halo_e_out_data[0]``).
