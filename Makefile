@@ -43,6 +43,8 @@ ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 $(RESULTS)/7_eco.done: flow/eco.tcl
 	$(ORFS) finish
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_routed.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_routed.spef
 	BMD_ECO_PASS=clock $(ECO_RUN) RUN_LOG_NAME_STEM=7_1_eco_clock
 	$(ORFS) do-6_report
 	BMD_ECO_PASS=timing $(ECO_RUN) RUN_LOG_NAME_STEM=7_2_eco_timing
@@ -139,7 +141,7 @@ test: model-test cases-check xcheck
 	$(MAKE) early
 
 # SIGN-OFF SCRIPTS
-.PHONY: scan-flush clock-check slvt-check two-instance
+.PHONY: scan-flush clock-check routed-clock-check slvt-check two-instance
 
 # These read the routed database unless CHECK_ODB names an earlier one (3_place.odb, 4_cts.odb).
 CHECKS := $(CURDIR)/build/checks
@@ -163,18 +165,22 @@ TWO_SPEF ?= $(HANDOFF)/jabugo_bmd_CORNER.spef
 two-instance:
 	tests/two_instance/run.sh $(CHECK_ODB) $(CHECKS)/two "$(TWO_VIEW)" "$(TWO_SPEF)"
 
-# At SS the tree and the port registers, at FF the port registers again. CHECK_SPEF= takes
-# placement parasitics, for 4_cts.odb.
+# At SS the tree and the port registers, at FF the port registers again, at TT the slew at every
+# clock input. CHECK_SPEF= takes placement parasitics, for 4_cts.odb. routed-clock-check reads the
+# routed database as it was before the ECO.
 clock-check:
-	status=0; for corner in SS FF; do \
+	status=0; for corner in SS FF TT; do \
 	  BMD_ODB=$(CHECK_ODB) BMD_SPEF=$(CHECK_SPEF) BMD_CORNER=$$corner $(OPENROAD) scripts/clock_check.tcl || status=1; \
 	done; exit $$status
+
+routed-clock-check:
+	$(MAKE) clock-check CHECK_ODB=$(RESULTS)/6_routed.odb CHECK_SPEF=$(RESULTS)/6_routed.spef
 
 # FULL SIGN-OFF
 # From a clean build: the flow to GDS with the ECO and the hand-off views, the sign-off run, then
 # the project's own checks. Every check runs even when an earlier one fails, and any failure fails
 # the target.
-SIGNOFF_CHECKS := scan-flush clock-check two-instance xcheck
+SIGNOFF_CHECKS := scan-flush clock-check routed-clock-check two-instance xcheck
 .PHONY: signoff
 
 signoff:

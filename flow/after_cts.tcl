@@ -82,6 +82,156 @@ foreach name $::bmd_macro_clocks {
     [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# CLOCK NET SPLITS
+# Leaf nets route on M2 and M3 as signals, since the global router keeps the clock layer range for
+# the upper nets only, and upper nets beside the east macros' pins detoured to 2.8 times their
+# length in run 13. Routed, nets whose loads read over 53 ps here at SS slewed 54 to 271 ps at TT.
+# Each tree net over 45 ps at a load is cut in two across its longer side, and the half farther
+# from its driver goes to a copy of that driver at the half's centre, fed from the driver's input,
+# so that both halves keep their depth. A clock gate's root buffer is not copied, since the gate
+# would then drive the long wire to the copy. Its loads are shared once among new buffers one
+# level below it, each at the centre of at most six.
+# With ideal clocks, the slews of loads moved to a new net are not timed again.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set clock_slew_target 45
+set cut_index 0
+proc group_centre {group} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+  return [list $x $y]
+}
+
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [load_groups [lrange $loads 0 [expr {$half - 1}]] $size] \
+    [load_groups [lrange $loads $half end] $size]]
+}
+
+set level_index 0
+
+proc load_centre {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc worst_load_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set levelled {}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set misses {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf_|clock_cut_|clock_level_)} [[$driver getInst] getName]]} continue
+    set slew [worst_load_slew $net]
+    if {$slew > $clock_slew_target} {
+      lappend misses [list $net $driver $slew]
+    }
+  }
+  utl::info FLW 925 [format "Round %d: %d tree nets over %d ps at a load." $round [llength $misses] $clock_slew_target]
+  if {![llength $misses]} break
+
+  foreach miss $misses {
+    lassign $miss net driver slew
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[load_centre $iterm]]
+      }
+    }
+    set master [[$driver getInst] getMaster]
+    set source [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    if {$source ne "NULL" && [string match "ICG*" [[[$source getInst] getMaster] getName]]} {
+      if {[$net getName] in $levelled} continue
+      lappend levelled [$net getName]
+      set groups [load_groups $loads [expr {min(6, ([llength $loads] + 1) / 2)}]]
+      foreach group $groups {
+        lassign [group_centre $group] x y
+        set buffer [odb::dbInst_create $block $master clock_level_$level_index]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        set level_net [odb::dbNet_create $block clock_level_net_$level_index]
+        $level_net setSigType CLOCK
+        foreach load $group {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $level_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $level_net
+        incr level_index
+      }
+      utl::info FLW 928 [format "%s: %.1f ps, %d loads under %d new buffers." [$net getName] $slew \
+        [llength $loads] [llength $groups]]
+      continue
+    }
+    if {[llength $loads] < 2} {
+      utl::warn FLW 926 [format "%s: %.1f ps at its only load, left as it is." [$net getName] $slew]
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    lassign [load_centre $driver] driver_x driver_y
+    lassign [group_centre $low] low_x low_y
+    lassign [group_centre $high] high_x high_y
+    if {abs($low_x - $driver_x) + abs($low_y - $driver_y) > abs($high_x - $driver_x) + abs($high_y - $driver_y)} {
+      lassign [list $low $low_x $low_y] far x y
+    } else {
+      lassign [list $high $high_x $high_y] far x y
+    }
+    set buffer [odb::dbInst_create $block $master clock_cut_$cut_index]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+    set cut_net [odb::dbNet_create $block clock_cut_net_$cut_index]
+    $cut_net setSigType CLOCK
+    [$buffer findITerm Y] connect $cut_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $cut_net
+    }
+    utl::info FLW 927 [format "%s: %.1f ps, %d of %d loads onto %s." [$net getName] $slew \
+      [llength $far] [llength $loads] [$buffer getName]]
+    incr cut_index
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [worst_load_slew $net] > $clock_slew_target} {
+    utl::info FLW 929 [format "%s: %.1f ps at a load after the splits." [$net getName] [worst_load_slew $net]]
+    incr over
+  }
+}
+utl::info FLW 930 "$over clock nets over $clock_slew_target ps at a load after the splits."
+
 # ROOT BALANCE
 # The subtrees below the band taps and the clock gates differ in depth. A root whose registers are
 # clocked early gets a chain of delay buffers in front of it, up to the latest root's mean arrival
@@ -118,41 +268,62 @@ proc root_arrivals {} {
   return [dict map {root values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
-set means [root_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-# A delay buffer adds about 17 ps at SS. The count rounds down, so that no root ends later than
-# the latest one.
-set step 17.0
+# The south subtrees are fed from the second trunk stage and come about 100 ps early. Their delay
+# buffers are SLVT like the tree, so that the balance at SS holds at FF too. A buffer adds about
+# 15 ps at SS, and the count rounds down, so that no root ends later than the latest one. Later
+# passes take the step that the first one measured, and add what it fell short by.
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set step 15.0
 set chain 0
-dict for {root mean} $means {
-  set count [expr {int(($latest - $mean) / $step)}]
-  utl::info FLW 923 [format "Root %s at %.1f ps, %d delay buffers." $root $mean $count]
-  if {!$count || $root eq ""} continue
-  set driver ""
-  foreach pin [[$block findNet $root] getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver [$pin getInst]
+set counts {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set means [root_arrivals]
+  set steps {}
+  dict for {root count} $counts {
+    lappend steps [expr {([dict get $means $root] - [dict get $previous $root]) / $count}]
+  }
+  if {[llength $steps]} {
+    set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    utl::info FLW 915 [format "A delay buffer added %.1f ps." $step]
+  }
+  set previous $means
+  set counts {}
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {root mean} $means {
+    set count [expr {int(($latest - $mean) / $step)}]
+    if {$count && $root ne ""} {
+      dict set counts $root $count
     }
+    utl::info FLW 923 [format "Pass %d: root %s at %.1f ps, %d delay buffers." $pass $root $mean $count]
+    if {!$count || $root eq ""} continue
+    set driver ""
+    foreach pin [[$block findNet $root] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    set input [$driver findITerm [expr {[string match "ICG*" [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set source [$input getNet]
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $delay_master "clock_delay_${chain}_$index"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $source
+      set source [odb::dbNet_create $block "clock_delay_net_${chain}_$index"]
+      $source setSigType CLOCK
+      [$buffer findITerm Y] connect $source
+    }
+    $input disconnect
+    $input connect $source
+    incr chain
+    incr added $count
   }
-  set input [$driver findITerm [expr {[string match "ICG*" [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-  set source [$input getNet]
-  lassign [$driver getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $delay_master "clock_delay_${chain}_$index"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $source
-    set source [odb::dbNet_create $block "clock_delay_net_${chain}_$index"]
-    $source setSigType CLOCK
-    [$buffer findITerm Y] connect $source
-  }
-  $input disconnect
-  $input connect $source
-  incr chain
+  detailed_placement
+  estimate_parasitics -placement
+  if {!$added} break
 }
-detailed_placement
-estimate_parasitics -placement
 dict for {root mean} [root_arrivals] {
   utl::info FLW 924 [format "Root %s at %.1f ps after balance." $root $mean]
 }

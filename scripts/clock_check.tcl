@@ -69,6 +69,66 @@ set mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
 puts [format "%d clock pins of flops and macros at %s with %s, mean arrival at the flops %.1f ps" \
   [dict size $arrival] $corner $parasitics $mean]
 
+# CLOCK PIN SLEWS
+# Every input in the clock network, found from the port through buffers, inverters and clock gates,
+# is held at TT to the 56 ps that the ECO's clock pass repairs to.
+if {$corner eq "TT"} {
+  set slew_limit 56
+  set classes {register macro "clock gate" "tree cell"}
+  set worst [dict create]
+  set over [dict create]
+  foreach class $classes {
+    dict set worst $class [list 0 ""]
+    dict set over $class 0
+  }
+  set queue [list [[$block findBTerm $source] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[$net getName] in $seen} continue
+    lappend seen [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock]} {
+        set class macro
+      } elseif {[string match "ICG*" $master]} {
+        set class "clock gate"
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set class "tree cell"
+      } else {
+        set class register
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        puts "FAIL no slew at [$inst getName]/[[$iterm getMTerm] getName]"
+        exit 1
+      }
+      if {$slew > [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $slew [get_full_name $pin]]
+      }
+      if {$slew > $slew_limit} {
+        dict incr over $class
+      }
+      if {$class in {"clock gate" "tree cell"}} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  foreach class $classes {
+    lassign [dict get $worst $class] slew name
+    verdict [expr {$name ne "" && [dict get $over $class] == 0}] [format \
+      "%s clock inputs at TT: worst %.1f ps at %s, %d over %d ps" $class $slew $name \
+      [dict get $over $class] $slew_limit]
+  }
+  exit [expr {$failures > 0}]
+}
+
 if {$corner eq "SS"} {
   verdict [expr {$latest <= 350}] [format "insertion delay %.1f ps (limit 350)" $latest]
   verdict [expr {$latest - $earliest <= 80}] [format "skew %.1f ps, %.1f to %.1f (limit 80)" \
