@@ -141,7 +141,7 @@ test: model-test cases-check xcheck
 	$(MAKE) early
 
 # SIGN-OFF SCRIPTS
-.PHONY: scan-flush clock-check routed-clock-check slvt-check two-instance
+.PHONY: scan-flush clock-check routed-clock-check hold-classes slvt-check two-instance
 
 # These read the routed database unless CHECK_ODB names an earlier one (3_place.odb, 4_cts.odb).
 CHECKS := $(CURDIR)/build/checks
@@ -173,6 +173,13 @@ clock-check:
 	  BMD_ODB=$(CHECK_ODB) BMD_SPEF=$(CHECK_SPEF) BMD_CORNER=$$corner $(OPENROAD) scripts/clock_check.tcl || status=1; \
 	done; exit $$status
 
+# Hold endpoints under the ECO's margin at FF by class, on the routed database before the ECO
+hold-classes:
+	for mode in func shift; do \
+	  BMD_ODB=$(RESULTS)/6_routed.odb BMD_SPEF=$(RESULTS)/6_routed.spef BMD_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) scripts/hold_classes.tcl || exit 1; \
+	done
+
 routed-clock-check:
 	$(MAKE) clock-check CHECK_ODB=$(RESULTS)/6_routed.odb CHECK_SPEF=$(RESULTS)/6_routed.spef
 
@@ -180,7 +187,7 @@ routed-clock-check:
 # From a clean build: the flow to GDS with the ECO and the hand-off views, the sign-off run, then
 # the project's own checks. Every check runs even when an earlier one fails, and any failure fails
 # the target.
-SIGNOFF_CHECKS := scan-flush clock-check routed-clock-check two-instance xcheck
+SIGNOFF_CHECKS := scan-flush clock-check routed-clock-check hold-classes two-instance xcheck
 .PHONY: signoff
 
 signoff:
