@@ -141,7 +141,7 @@ test: model-test cases-check xcheck
 	$(MAKE) early
 
 # SIGN-OFF SCRIPTS
-.PHONY: scan-flush clock-check routed-clock-check hold-classes slvt-check two-instance
+.PHONY: scan-flush clock-check routed-clock-check hold-classes hold-buffers worst-paths slvt-check two-instance
 
 # These read the routed database unless CHECK_ODB names an earlier one (3_place.odb, 4_cts.odb).
 CHECKS := $(CURDIR)/build/checks
@@ -180,6 +180,18 @@ hold-classes:
 	    $(OPENROAD) scripts/hold_classes.tcl || exit 1; \
 	done
 
+# Hold buffers before the macro inputs and the scan inputs
+hold-buffers:
+	BMD_ODB=$(CHECK_ODB) $(OPENROAD) scripts/hold_buffers.tcl
+
+# Worst setup and hold paths per mode and corner on the final database, for the run records
+worst-paths:
+	mkdir -p $(CHECKS)/paths
+	for mode in func shift; do for corner in SS FF; do \
+	  BMD_ODB=$(CHECK_ODB) BMD_SPEF=$(CHECK_SPEF) BMD_MODE=$$mode BMD_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) scripts/worst_paths.tcl > $(CHECKS)/paths/$${mode}_$$corner.txt || exit 1; \
+	done; done
+
 routed-clock-check:
 	$(MAKE) clock-check CHECK_ODB=$(RESULTS)/6_routed.odb CHECK_SPEF=$(RESULTS)/6_routed.spef
 
@@ -187,7 +199,7 @@ routed-clock-check:
 # From a clean build: the flow to GDS with the ECO and the hand-off views, the sign-off run, then
 # the project's own checks. Every check runs even when an earlier one fails, and any failure fails
 # the target.
-SIGNOFF_CHECKS := scan-flush clock-check routed-clock-check hold-classes two-instance xcheck
+SIGNOFF_CHECKS := scan-flush clock-check routed-clock-check hold-classes hold-buffers worst-paths two-instance xcheck
 .PHONY: signoff
 
 signoff:
