@@ -150,3 +150,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      -
      - 14,119
      - 64,242
+   * - :doc:`15_clock_tree`
+     - the new tree routed from run 13's placement, no ECO
+     -
+     -
+     - +3.42
+     - 0
+     - 0
+     -
+     -
