@@ -395,9 +395,11 @@ Every flop except the four reset synchronizer flops is mapped to ``DFFHQN`` in s
 Clock tree
 ==========
 
-The clock enters at the middle of the south edge. A buffered trunk on M5, with a wide-wire rule (0.12 um, the kit's next allowed width, at 0.072 um spacing) and no taps, runs north to the middle of the strip and splits there into equal north and south branches. Each branch feeds its band taps through the same wire length, and the tree builder works only below the taps.
+The clock enters at the middle of the south edge. A buffered trunk on M5, with a wide-wire rule (0.12 um, the kit's next allowed width, at 0.072 um spacing) and no taps, climbs the strip in three stages about 83 um apart. Two hubs hang on it. The south hub sits at the second stage, a quarter of the way up, and the north hub one stage length above the third, at three quarters. Each hub holds the band tap of its half and a driver for the clock gates of that half, and the base tap for the lowest quarter of the south registers hangs on the south hub's wire. No trunk wire carries more than two loads at its far end. The clock gates stay near their registers, and the tree builder works only below the taps and the gates.
 
-A tapped trunk would clock the south port registers about 120 ps before the north ones. At SS a buffered M5 trunk costs about 30 ps of cells and 11 ps of wire per 100 um, and taps 300 um apart put the dose registers about 100 ps from the mean, against 30 ps allowed for port registers (DR-11).
+A tapped trunk would clock the south port registers about 120 ps before the north ones. At SS a buffered M5 trunk costs about 30 ps of cells and 11 ps of wire per 100 um, and taps 300 um apart put the dose registers about 100 ps from the mean, against 30 ps allowed for port registers (DR-11). The subtrees of the south hub start one stage earlier than the north ones, so each subtree root gets a chain of delay buffers up to the latest root's mean arrival at SS.
+
+The clock network is built in SLVT. Every tree net whose estimate at a load reads over 45 ps at SS is cut in two at the tree stage, the far half driven by a copy of its buffer at the same depth. Routed, nets that run clear slew up to about 10 ps more than that estimate, and nets that detour past the east macros' pins several times more (run 15). Leaf nets are routed as signals, on M2 and M3.
 
 The macro clock pins are taken off the net before the tree is built and hung on the register tree afterwards, next to the registers at their pins.
 
@@ -413,8 +415,10 @@ The macro clock pins are taken off the net before the tree is built and hung on 
      - 80 ps
    * - Port registers from the mean arrival, at SS and FF
      - 30 ps
+   * - Slew at every clock input at TT, before and after the ECO
+     - 56 ps
 
-The trunk and one branch are about 165 um and 150 um long, so at 41 ps per 100 um they take about 130 ps. That leaves about 220 ps of the insertion limit for the subtrees below the taps and the clock gates. All three targets are to be measured by the project's clock script once the tree is built, and sign-off's clocks check also covers the port registers.
+``make clock-check`` measures all four on the final database, and ``make routed-clock-check`` on the routed database before the ECO. Sign-off's clocks check also covers the port registers, and its slew check the register clock pins at 60 ps.
 
 Power grid
 ==========
