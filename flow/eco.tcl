@@ -73,7 +73,8 @@ utl::info FLW 940 [format "%d clock nets with loads over %d ps, %d loads." [dict
 # The clock pass moves slow clock loads only, and is routed and extracted before the timing pass,
 # so that hold is repaired against the tree as it is routed. Leaves that were late by 70 ps
 # otherwise drew hundreds of hold buffers. The hold pass repairs only if the timing pass's reroute
-# left a setup or hold miss.
+# left a setup, hold, slew or capacitance miss. In run 16 that reroute left 21 loads of one net
+# at up to 329.7 ps at FF.
 set pass $::env(BMD_ECO_PASS)
 if {$pass eq "clock"} {
   set unbuffered {}
@@ -85,7 +86,7 @@ if {$pass eq "clock"} {
 } elseif {$pass eq "hold"} {
   set slow_clock_pins {}
   set unbuffered {}
-  set needed [expr {$setup_slack < 0 || $hold_slack < 0}]
+  set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $capacitance_misses}]
 } else {
   utl::error FLW 944 "BMD_ECO_PASS is '$pass', not clock, timing or hold."
 }
@@ -171,7 +172,7 @@ foreach bterm $unbuffered {
 
 # Slews over the Liberty limit come first, since the extracted wires of a few long nets exceed
 # what the global router's estimate gave.
-if {$pass eq "timing"} {
+if {$pass eq "timing" || ($pass eq "hold" && ($slew_misses || $capacitance_misses))} {
   repair_design -slew_margin $slew_margin -verbose
 }
 if {$pass ne "clock"} {
