@@ -206,12 +206,12 @@ No separate shift view is written. In a session of mode ``shift``, with ``scan_e
 The views are written with OpenSTA's ``write_timing_model`` and then moved to derated figures, since that command leaves derates out and gives every output its late delay, hold checks included. The same sessions also leave out the constraint file's output loads, because OpenSTA keeps the load with which it first reduced a port net's parasitics, and the plain view would count that load twice (5 ps at FF on ``halo_e_out_data[0]``).
 
 LEF abstract
-============
+------------
 
 In the abstract, M1 to M6 are one obstruction over the block, with a cut around each signal pin that is the pin grown by the layer's minimum spacing (24 nm on M4 and M5). The chip's router can therefore reach every pin from the edge and finds no other shape of the block in the cut. M7 holds only the 593 via pads of the supply stacks (0.544 by 0.288 um, 92.9 um2 in all), so the chip routes freely over the array on M7 elsewhere. The M8 straps are obstructions. The M9 straps are the ports of ``VDD`` and ``VSS``, together with 40 nm stubs of the M8 straps where they meet the west and east edges.
 
 Plain constraints
-=================
+-----------------
 
 The block's own SDC sources a Tcl file of our sign-off tool, which measures the clock tree of the routed block, so it cannot be read without that tool. The plain files hold the same constraints for one mode each. They are written by OpenSTA's ``write_sdc`` in a session that reads the routed block at SS with its SPEF and the block's SDC in that mode, exactly as sign-off reads it. Times are in ps and loads in fF, as the kit's Liberty gives them.
 
