@@ -159,3 +159,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      -
      -
+   * - :doc:`16_clean_signoff`
+     - ``make signoff`` from a clean checkout, new tree, sign-off fails on 21 slews at FF and the record
+     - +27.27
+     - 0
+     - +3.58
+     - 0
+     - 0
+     - 14,131
+     - 61,838
