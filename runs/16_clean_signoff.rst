@@ -106,9 +106,12 @@ Against run 13
    * - Power on the workload, of it the clock network
      - 91.12 mW, 7.73 mW
      - 94.34 mW, 10.64 mW
-   * - Cells placed and their area (sign-off's figures)
-     - 60,644, 8,012.6 um2
-     - 61,838, 8,129.1 um2
+   * - Cells without fill, taps and macros included
+     - 64,242
+     - 65,436
+   * - Cell and macro area (sign-off's figures)
+     - 14,014.0 um2
+     - 14,130.5 um2
 
 The hold buffers before the macro inputs rose from 920 to 1,001 (951 inputs) and those before the scan inputs from 3,108 to 4,448 (2,797 inputs), since the tree repairs every hold path to 15 ps. Hold at FF has 3.6 ps left at sign-off, on the write data of a row macro.
 

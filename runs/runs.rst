@@ -167,4 +167,4 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 0
      - 14,131
-     - 61,838
+     - 65,436
