@@ -109,9 +109,9 @@ Against run 13
    * - Cells without fill, taps and macros included
      - 64,242
      - 65,436
-   * - Cell and macro area (sign-off's figures)
-     - 14,014.0 um2
-     - 14,130.5 um2
+   * - Design area, macros included (the flow's figure)
+     - 14,119 um2
+     - 14,235 um2
 
 The hold buffers before the macro inputs rose from 920 to 1,001 (951 inputs) and those before the scan inputs from 3,108 to 4,448 (2,797 inputs), since the tree repairs every hold path to 15 ps. Hold at FF has 3.6 ps left at sign-off, on the write data of a row macro.
 

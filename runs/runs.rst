@@ -166,5 +166,5 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - +3.58
      - 0
      - 0
-     - 14,131
+     - 14,235
      - 65,436
