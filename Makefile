@@ -83,10 +83,10 @@ handoff: eco
 	    BMD_FIGURES=$(PLAIN_SDC)/figures_$${mode}_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
 	      $(OPENROAD) scripts/plain_sdc.tcl || exit 1; \
 	  done; \
-	  cp $(PLAIN_SDC)/jabugo_bmd_$${mode}_SS.sdc $(HANDOFF)/jabugo_bmd_$$mode.sdc; \
+	  cp $(PLAIN_SDC)/jabugo_bmd_$${mode}_SS.sdc $(PLAIN_SDC)/jabugo_bmd_$${mode}_FF.sdc $(HANDOFF)/; \
 	done
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_sdc.py --netlist $(HANDOFF)/jabugo_bmd.v \
-	  --spef $(HANDOFF)/jabugo_bmd_CORNER.spef --sdc $(HANDOFF)/jabugo_bmd_MODE.sdc \
+	  --spef $(HANDOFF)/jabugo_bmd_CORNER.spef --sdc $(HANDOFF)/jabugo_bmd_MODE_CORNER.sdc \
 	  --figures $(PLAIN_SDC)/figures_MODE_CORNER.txt --liberty $(PLAIN_SDC)/liberty --logs $(PLAIN_SDC) \
 	  --threads $(NUM_CORES)
 	for corner in SS TT FF; do \

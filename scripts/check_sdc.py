@@ -37,7 +37,7 @@ def main():
     parser = argparse.ArgumentParser(description="Reads each plain SDC in OpenSTA with the hand-off netlist and SPEF.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True, help="path with CORNER in it")
-    parser.add_argument("--sdc", required=True, help="path with MODE in it")
+    parser.add_argument("--sdc", required=True, help="path with MODE and CORNER in it")
     parser.add_argument("--figures", required=True, help="figures of scripts/plain_sdc.tcl, path with MODE and CORNER")
     parser.add_argument("--liberty", required=True, help="folder for the ungated sequential libraries")
     parser.add_argument("--logs", required=True)
@@ -49,8 +49,8 @@ def main():
     Path(arguments.logs).mkdir(parents=True, exist_ok=True)
 
     for mode in arguments.modes:
-        sdc = arguments.sdc.replace("MODE", mode)
         for corner in ("SS", "FF"):
+            sdc = arguments.sdc.replace("MODE", mode).replace("CORNER", corner)
             label = f"{mode} {corner}"
             log = Path(arguments.logs) / f"sta_{mode}_{corner}.log"
             environment = {"BMD_CORNER": corner, "BMD_LIBERTY": arguments.liberty, "BMD_NETLIST": arguments.netlist,
@@ -86,14 +86,10 @@ def main():
             except (OSError, KeyError, ValueError) as error:
                 verdict(False, f"{label}: no slack to compare ({error})")
                 continue
-            judged = ["setup", "hold"] if corner == "SS" else ["hold"]
             for kind, value in (("setup", setup), ("hold", hold)):
                 expected = reference[kind]
                 text = f"{label}: worst {kind} {value:+.3f} ps, {expected:+.3f} ps as sign-off reads the project SDC"
-                if kind in judged:
-                    verdict(abs(value - expected) <= arguments.tolerance, f"{text} (within {arguments.tolerance} ps)")
-                else:
-                    print(f"NOTE {text}, not judged: the reset bound is resolved at SS")
+                verdict(abs(value - expected) <= arguments.tolerance, f"{text} (within {arguments.tolerance} ps)")
 
     print(f"{'FAILED' if failures else 'PASSED'}: {failures} failed")
     return 1 if failures else 0
