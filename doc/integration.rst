@@ -108,7 +108,7 @@ Scan
 - ``scan_en`` also opens every clock gate. It must be held at 0 in functional mode.
 - The four reset synchronizer flops (two at the south, two at the dose port) are not on the chains. ``rst_n`` must be held high during shift and capture.
 
-The chain lengths follow from the flop count of the synthesis and are given with the hand-off.
+Each instance has 8,246 scan flops in eight chains, chains 0 and 4 of 1,030 flops and the other six of 1,031 (run 17, ``make scan-flush``). A chain of 1,030 returns a flushed value as it went in, and a chain of 1,031 inverted.
 
 Power and layers
 ================
@@ -140,7 +140,7 @@ The views are built from the routed database by ``make handoff`` into ``build/ha
    * - SPEF
      - Parasitics of the routed macro.
    * - SDC
-     - The block's constraints, arranged by clock and interface, for modes ``func`` and ``shift`` (``jabugo_bmd.sdc``), and the same constraints as plain SDC, one file per mode (``jabugo_bmd_func.sdc``, ``jabugo_bmd_shift.sdc``).
+     - The block's constraints, arranged by clock and interface, for modes ``func`` and ``shift`` (``jabugo_bmd.sdc``), and the same constraints as plain SDC, one file per mode and corner (``jabugo_bmd_func_SS.sdc``, ``jabugo_bmd_func_FF.sdc``, ``jabugo_bmd_shift_SS.sdc``, ``jabugo_bmd_shift_FF.sdc``).
    * - Pin order
      - The order, layer and pitch of the pins on each edge. West and east match.
 
@@ -165,24 +165,24 @@ The chip reads one pair of views per corner, in functional mode and in scan shif
    * - SS
      - ``jabugo_bmd_SS.lib``
      - ``jabugo_bmd_SS_early.lib``
-     - 257.3 to 316.6
-     - 284.9 to 346.6
+     - 270.9 to 328.8
+     - 295.1 to 356.1
    * - TT
      - ``jabugo_bmd_TT.lib``
      - ``jabugo_bmd_TT_early.lib``
-     - 207.2 to 253.4
-     - 222.6 to 272.7
+     - 219.1 to 268.9
+     - 232.2 to 285.9
    * - FF
      - ``jabugo_bmd_FF.lib``
      - ``jabugo_bmd_FF_early.lib``
-     - 178.0 to 220.6
-     - 187.5 to 236.6
+     - 191.7 to 238.4
+     - 196.0 to 250.4
 
-The insertion delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, the same in the late and the early view, read from the views of run 13. In a tool that times each mode and corner as a scene of its own (OpenSTA's ``define_scene`` with ``-liberty_max`` and ``-liberty_min``), the func and shift scenes of a corner name the same two files.
+The insertion delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, the same in the late and the early view, read from the views of run 17. Every register and macro is clocked on the rising edge, so the fall figures time no path. In a tool that times each mode and corner as a scene of its own (OpenSTA's ``define_scene`` with ``-liberty_max`` and ``-liberty_min``), the func and shift scenes of a corner name the same two files.
 
 The late and early views differ only in their clock-to-output arcs, which hold the late and the early delay of each output. Both carry the setup and hold margins of every input. The block's own derates are already in these arcs: 5% on cells and nets, 10% on the fakeram macros, on the clock paths inside the block too. The chip sets no cell derate on ``jabugo_bmd``, only on its own cells and nets. The ``setup_rising`` arc of ``rst_n`` is the plain one, without derates, since that input is bounded by a maximum delay rather than timed to a register. The clock tree arcs are also without derates.
 
-Each view is written in mode ``func`` with the case analysis on ``scan_en`` removed, so it carries the arcs of both modes. ``scan_in`` has its setup and hold checks and ``scan_out`` its clock-to-output arcs in either mode, because the kit's scan flops keep unconditional check arcs on ``SI`` and ``D``. On run 13's netlist, sessions of mode ``func`` and mode ``shift`` give every port the same figures within 0.01 ps at all three corners, with the one exception described below. Both modes hold ``scan_en`` constant, so its setup and hold checks come from the release alone. They serve the switch between shift and capture at the 200 MHz shift clock, and the chip's case analysis (0 in func, 1 in shift) turns them off in the two modes. The figures below come from views written this way on run 13's hand-off netlist and SPEF.
+Each view is written in mode ``func`` with the case analysis on ``scan_en`` removed, so it carries the arcs of both modes. ``scan_in`` has its setup and hold checks and ``scan_out`` its clock-to-output arcs in either mode, because the kit's scan flops keep unconditional check arcs on ``SI`` and ``D``. On run 13's netlist, sessions of mode ``func`` and mode ``shift`` give every port the same figures within 0.01 ps at all three corners, with the one exception described below. Both modes hold ``scan_en`` constant, so its setup and hold checks come from the release alone. They serve the switch between shift and capture at the 200 MHz shift clock, and the chip's case analysis (0 in func, 1 in shift) turns them off in the two modes. The figures below come from the views of run 17.
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +192,14 @@ Each view is written in mode ``func`` with the case analysis on ``scan_en`` remo
      - ``scan_en`` setup, rise and fall (ps)
      - ``scan_en`` hold, rise and fall (ps)
    * - SS
-     - 860.3, 837.8
-     - 184.6, 186.7
+     - 857.5, 840.5
+     - 202.5, 204.1
    * - TT
-     - 603.2, 636.4
-     - 166.4, 172.9
+     - 605.2, 643.3
+     - 173.3, 179.6
    * - FF
-     - 471.5, 524.3
-     - 155.5, 159.8
+     - 473.9, 530.4
+     - 159.4, 163.5
 
 No separate shift view is written. In a session of mode ``shift``, with ``scan_en`` at 1, OpenSTA switches off the unconditional rising ``CLK`` to ``GCLK`` arc of the kit's clock gate (``ICGx2``, seven in the block) and keeps only a conditional falling arc. The 3,712 registers behind the gates then have no rising clock, and ``scan_out[7]``, which one of them drives, loses its clock-to-output arc. The view generation refuses a view in which an input other than the clock has no setup check or an output has no clock-to-output arc. At SS it refused run 13's base view for ``scan_en``, and a view written in mode ``shift`` for ``scan_en`` and ``scan_out[7]``.
 
@@ -213,16 +213,16 @@ In the abstract, M1 to M6 are one obstruction over the block, with a cut around 
 Plain constraints
 -----------------
 
-The block's own SDC sources a Tcl file of our sign-off tool, which measures the clock tree of the routed block, so it cannot be read without that tool. The plain files hold the same constraints for one mode each. They are written by OpenSTA's ``write_sdc`` in a session that reads the routed block at SS with its SPEF and the block's SDC in that mode, exactly as sign-off reads it. Times are in ps and loads in fF, as the kit's Liberty gives them.
+The block's own SDC sources a Tcl file of our sign-off tool, which measures the clock tree of the routed block, so it cannot be read without that tool. The plain files hold the same constraints for one mode and one corner each, ``jabugo_bmd_MODE_CORNER.sdc`` for ``func`` and ``shift`` at SS and FF. They are written by OpenSTA's ``write_sdc`` in a session that reads the routed block at that corner with its SPEF and the block's SDC in that mode, exactly as sign-off reads it. Times are in ps and loads in fF, as the kit's Liberty gives them. The chip reads the SS files for setup and the FF files for hold.
 
 - The mode is resolved. ``func`` holds ``scan_en`` at 0 and ``shift`` at 1, with the clock at 893 ps and 5 ns.
-- Port delays keep their fractions of the period (for example 491.15 ps, 55% of 893 ps) and count from the register whose clock arrival is nearest the tree's mean arrival, given as ``-reference_pin`` (``u_row_window.even_address[2][0]$_DFFE_PP_/CLK``). The mean arrival is therefore not a number in the files, and the reference register carries it at every corner. At FF this register is clocked 3.8 ps after the mean (206.3 against 202.5 ps), where sign-off's own FF session picks another register.
-- The reset bound (``set_max_delay -ignore_clock_latency`` from ``rst_n``) is a number that contains the mean arrival at SS, 998.130 ps in ``func`` and 3096.280 ps in ``shift``. Sign-off resolves it at every corner, and at FF it is 93.8 ps tighter there. The ``rst_n`` path is the worst setup path at FF under sign-off, so a chip that times the plain files at FF reads that path 93.8 ps easier.
+- Port delays keep their fractions of the period (for example 491.15 ps, 55% of 893 ps) and count from the register whose clock arrival is nearest the tree's mean arrival at that corner, given as ``-reference_pin``. In run 17 that register is ``u_row_window.slot_rows[32]$_DFFE_PP_/CLK`` at SS and ``u_lane_select[6].u_select.gain[7]$_DFF_P_/CLK`` at FF. The mean arrival is therefore not a number in the files.
+- The reset bound (``set_max_delay -ignore_clock_latency`` from ``rst_n``) is a number that contains the mean arrival at the file's corner: in run 17, 1,012.631 ps (``func``) and 3,110.781 ps (``shift``) at SS, 916.131 ps and 3,014.281 ps at FF.
 - The clock is propagated, since the files describe the routed block.
 
 We time them in OpenSTA with recovery and removal checks and clock-gating checks enabled. The kit's clock gates (``ICG*``) have a conditional falling arc from ``CLK`` to ``GCLK`` beside their unconditional one, and when ``scan_en`` is held at 1 OpenSTA disables the unconditional arc, which is the only rising one. The kit's sequential Liberty must therefore be read without the ``when`` of that falling arc in ``shift`` mode, or the 9,720 endpoints behind clock gates are left unconstrained. We read it that way in every mode, which leaves the ``func`` figures unchanged.
 
-``make handoff`` reads each plain file with the hand-off netlist, the hand-off SPEF and the kit's Liberty and fakeram views at SS and FF, and fails on any error or warning, on any endpoint that ``check_setup`` reports, or on a worst slack more than 2 ps from the session that reads the block's SDC as sign-off does. On the run 13 block the two agree within 0.001 ps, and both give sign-off's own figures.
+``make handoff`` reads each plain file at its corner with the hand-off netlist, the hand-off SPEF and the kit's Liberty and fakeram views, and fails on any error or warning, on any endpoint that ``check_setup`` reports, or on a worst slack more than 2 ps from the session that reads the block's SDC as sign-off does. With one file per mode written at SS, the FF check of run 17's block read hold 2.25 ps lower than sign-off (+7.472 against +9.720 ps), since the SS reference register is not the one nearest the FF mean, and the check failed. With a file per corner the two agree within 0.001 ps and give sign-off's own figures.
 
 .. list-table::
    :header-rows: 1
@@ -233,24 +233,24 @@ We time them in OpenSTA with recovery and removal checks and clock-gating checks
      - Hold, plain SDC (ps)
      - Hold, sign-off (ps)
    * - ``func`` SS
-     - +5.117
-     - +5.117
-     - +15.977
-     - +15.977
+     - +28.006
+     - +28.006
+     - +16.830
+     - +16.830
    * - ``func`` FF
-     - +191.465
-     - +142.692
-     - +5.442
-     - +5.442
+     - +140.125
+     - +140.125
+     - +9.720
+     - +9.720
    * - ``shift`` SS
-     - +58.494
-     - +58.493
-     - +15.977
-     - +15.977
+     - +59.484
+     - +59.485
+     - +16.830
+     - +16.830
    * - ``shift`` FF
-     - +232.182
-     - +142.693
-     - +5.442
-     - +5.442
+     - +140.125
+     - +140.125
+     - +9.720
+     - +9.720
 
-The setup figures at FF differ by the reset bound above. TT was not timed with the plain files.
+The ``shift`` setup figures here are the reset bound's. TT was not timed with the plain files.
