@@ -168,3 +168,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 14,235
      - 65,436
+   * - :doc:`17_release`
+     - the ECO's hold pass with slew repair on run 16's build, hand-off, sign-off passes
+     - +28.01
+     - 0
+     - +9.72
+     - 0
+     - 0
+     - 14,237
+     - 65,467
