@@ -30,9 +30,12 @@ Sign-off
 
    SIGNOFF PASS jabugo_bmd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``signoff run signoff/jabugo_bmd.toml --release`` on the same build and record:
+``signoff run signoff/jabugo_bmd.toml --release`` on the same build, with that record in place, in 13.5 minutes::
 
-   @RELEASE@
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jabugo_bmd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) passed from a clean clone at commit 9e6d8e9, with an empty HOME, in 11.6 minutes.
 
 The lines that carry the targets::
 
