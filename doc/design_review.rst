@@ -4,7 +4,7 @@ jabugo-bmd design review
 
 The plan was reviewed before any design work, independently of its writing and from the requirements and the plan alone. Three reviews each hunted one kind of failure (ordinary operation, then limits, errors and mode changes, then budgets), and a fourth, general one overlapped them. Each review worked concrete cases through the plan step by step, recomputed its budgets, and reported only faults that could be shown with a failing case. Every finding below was fixed in the plan before the specification was written.
 
-The last column names the testbench run (``tb/jabugo_bmd_tb.sv`` with ``+test=NAME``) or the flow run that covers the fix. DR-10 is covered by the trial synthesis, and DR-11 to DR-13 by our own checks and sign-off on the routed block of run 17.
+The last column names the testbench run (``tb/jabugo_bmd_tb.sv`` with ``+test=NAME``) or the flow run that covers the fix. DR-10 is covered by the trial synthesis, and DR-11 to DR-13 by our own checks and sign-off on the routed block of run 18.
 
 DR-14 was found later, while the specification was written, and was checked against the plan and fixed in the same way.
 
@@ -73,17 +73,17 @@ DR-15 to DR-19 came from a second review of the plan, which worked cases through
      - With taps at 15 um and 315 um on a buffered M5 trunk (about 30 ps of cells and 11 ps of wire per 100 um at SS), the dose registers are clocked about 120 ps after the south port registers, about 100 ps from the mean against the 30 ps allowed.
      - high
      - An untapped trunk to the middle of the strip, split there into equal north and south branches, and a target of 30 ps around the mean for port registers at SS and FF.
-     - ``make clock-check``, which passed in run 17 with the port registers within 15.5 ps of the mean at SS and 9.9 ps at FF, and sign-off's clocks check, which passed in run 17 at 15.5 ps.
+     - ``make clock-check``, which passed in run 18 with the port registers within 15.5 ps of the mean at SS and 9.9 ps at FF, and sign-off's clocks check, which passed in run 18 at 15.5 ps.
    * - DR-12
      - Instance A's east output flop to instance B's west input flop takes about 62 ps at FF against about 28 ps of hold need, which leaves 34 ps for skew. At 60 ps of skew every chained path misses hold by 26 ps, and the frozen macro cannot be mended.
      - high
      - Chained inputs have a ``-min`` input delay of -5% (-45 ps). The integration notes state the skew allowed between adjacent instances, about 100 ps for hold and 75 ps for setup.
-     - Sign-off's hold check at FF, which passed in run 17 at +9.7 ps, and ``make two-instance``, which passed in run 17 on all 149 chained nets at every corner with the two copies' clocks 100 ps apart for hold and 75 ps for setup, each way round.
+     - Sign-off's hold check at FF, which passed in run 18 at +9.7 ps, and ``make two-instance``, which passed in run 18 on all 149 chained nets at every corner with the two copies' clocks 100 ps apart for hold and 75 ps for setup, each way round.
    * - DR-13
      - The fakerams have one typical view with 50 ps of setup and hold. An ``SDFHx1`` beside a macro pin gives about 49 ps at FF against 58 ps needed, so all 1,112 registered macro inputs miss by about 9 ps. The plan derated the view by 5% where sign-off asks 10%.
      - medium
      - A 10% derate on the fakeram cells, room for one to three hold buffers per macro input beside each pin group, those buffers in the cell estimate, and figures that rest on these views marked as estimates.
-     - Sign-off's hold check at FF with the constraints' 10% derate on the fakeram cells, which passed in run 17 at +9.7 ps. ``make hold-buffers`` counted 1,003 hold buffers before 953 of the macro inputs in run 17 (920 in run 13), under the estimate of 1,100 to 3,300, and 65,467 routed cells without fill against 53,791 at synthesis.
+     - Sign-off's hold check at FF with the constraints' 10% derate on the fakeram cells, which passed in run 18 at +9.7 ps. ``make hold-buffers`` counted 1,003 hold buffers before 953 of the macro inputs in run 18 (920 in run 13), under the estimate of 1,100 to 3,300, and 65,467 routed cells without fill against 53,791 at synthesis.
    * - DR-14
      - A run-coded row of 136 runs of 16 pixels and then 1,856 runs of one pixel has 249 beats, but the first part waits on word writes and the second on stream beats, so it takes about 368 cycles against 256.
      - high

@@ -108,7 +108,7 @@ Scan
 - ``scan_en`` also opens every clock gate. It must be held at 0 in functional mode.
 - The four reset synchronizer flops (two at the south, two at the dose port) are not on the chains. ``rst_n`` must be held high during shift and capture.
 
-Each instance has 8,246 scan flops in eight chains, chains 0 and 4 of 1,030 flops and the other six of 1,031 (run 17, ``make scan-flush``). A chain of 1,030 returns a flushed value as it went in, and a chain of 1,031 inverted.
+Each instance has 8,246 scan flops in eight chains, chains 0 and 4 of 1,030 flops and the other six of 1,031 (run 18, ``make scan-flush``). A chain of 1,030 returns a flushed value as it went in, and a chain of 1,031 inverted.
 
 Power and layers
 ================
@@ -178,11 +178,11 @@ The chip reads one pair of views per corner, in functional mode and in scan shif
      - 191.7 to 238.4
      - 196.0 to 250.4
 
-The insertion delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, the same in the late and the early view, read from the views of run 17. Every register and macro is clocked on the rising edge, so the fall figures time no path. In a tool that times each mode and corner as a scene of its own (OpenSTA's ``define_scene`` with ``-liberty_max`` and ``-liberty_min``), the func and shift scenes of a corner name the same two files.
+The insertion delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, the same in the late and the early view, read from the views of run 18. Every register and macro is clocked on the rising edge, so the fall figures time no path. In a tool that times each mode and corner as a scene of its own (OpenSTA's ``define_scene`` with ``-liberty_max`` and ``-liberty_min``), the func and shift scenes of a corner name the same two files.
 
 The late and early views differ only in their clock-to-output arcs, which hold the late and the early delay of each output. Both carry the setup and hold margins of every input. The block's own derates are already in these arcs: 5% on cells and nets, 10% on the fakeram macros, on the clock paths inside the block too. The chip sets no cell derate on ``jabugo_bmd``, only on its own cells and nets. The ``setup_rising`` arc of ``rst_n`` is the plain one, without derates, since that input is bounded by a maximum delay rather than timed to a register. The clock tree arcs are also without derates.
 
-Each view is written in mode ``func`` with the case analysis on ``scan_en`` removed, so it carries the arcs of both modes. ``scan_in`` has its setup and hold checks and ``scan_out`` its clock-to-output arcs in either mode, because the kit's scan flops keep unconditional check arcs on ``SI`` and ``D``. On run 13's netlist, sessions of mode ``func`` and mode ``shift`` give every port the same figures within 0.01 ps at all three corners, with the one exception described below. Both modes hold ``scan_en`` constant, so its setup and hold checks come from the release alone. They serve the switch between shift and capture at the 200 MHz shift clock, and the chip's case analysis (0 in func, 1 in shift) turns them off in the two modes. The figures below come from the views of run 17.
+Each view is written in mode ``func`` with the case analysis on ``scan_en`` removed, so it carries the arcs of both modes. ``scan_in`` has its setup and hold checks and ``scan_out`` its clock-to-output arcs in either mode, because the kit's scan flops keep unconditional check arcs on ``SI`` and ``D``. On run 13's netlist, sessions of mode ``func`` and mode ``shift`` give every port the same figures within 0.01 ps at all three corners, with the one exception described below. Both modes hold ``scan_en`` constant, so its setup and hold checks come from the release alone. They serve the switch between shift and capture at the 200 MHz shift clock, and the chip's case analysis (0 in func, 1 in shift) turns them off in the two modes. The figures below come from the views of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +216,8 @@ Plain constraints
 The block's own SDC sources a Tcl file of our sign-off tool, which measures the clock tree of the routed block, so it cannot be read without that tool. The plain files hold the same constraints for one mode and one corner each, ``jabugo_bmd_MODE_CORNER.sdc`` for ``func`` and ``shift`` at SS and FF. They are written by OpenSTA's ``write_sdc`` in a session that reads the routed block at that corner with its SPEF and the block's SDC in that mode, exactly as sign-off reads it. Times are in ps and loads in fF, as the kit's Liberty gives them. The chip reads the SS files for setup and the FF files for hold.
 
 - The mode is resolved. ``func`` holds ``scan_en`` at 0 and ``shift`` at 1, with the clock at 893 ps and 5 ns.
-- Port delays keep their fractions of the period (for example 491.15 ps, 55% of 893 ps) and count from the register whose clock arrival is nearest the tree's mean arrival at that corner, given as ``-reference_pin``. In run 17 that register is ``u_row_window.slot_rows[32]$_DFFE_PP_/CLK`` at SS and ``u_lane_select[6].u_select.gain[7]$_DFF_P_/CLK`` at FF. The mean arrival is therefore not a number in the files.
-- The reset bound (``set_max_delay -ignore_clock_latency`` from ``rst_n``) is a number that contains the mean arrival at the file's corner: in run 17, 1,012.631 ps (``func``) and 3,110.781 ps (``shift``) at SS, 916.131 ps and 3,014.281 ps at FF.
+- Port delays keep their fractions of the period (for example 491.15 ps, 55% of 893 ps) and count from the register whose clock arrival is nearest the tree's mean arrival at that corner, given as ``-reference_pin``. In run 18 that register is ``u_row_window.slot_rows[32]$_DFFE_PP_/CLK`` at SS and ``u_lane_select[6].u_select.gain[7]$_DFF_P_/CLK`` at FF. The mean arrival is therefore not a number in the files.
+- The reset bound (``set_max_delay -ignore_clock_latency`` from ``rst_n``) is a number that contains the mean arrival at the file's corner: in run 18, 1,012.631 ps (``func``) and 3,110.781 ps (``shift``) at SS, 916.131 ps and 3,014.281 ps at FF.
 - The clock is propagated, since the files describe the routed block.
 
 We time them in OpenSTA with recovery and removal checks and clock-gating checks enabled. The kit's clock gates (``ICG*``) have a conditional falling arc from ``CLK`` to ``GCLK`` beside their unconditional one, and when ``scan_en`` is held at 1 OpenSTA disables the unconditional arc, which is the only rising one. The kit's sequential Liberty must therefore be read without the ``when`` of that falling arc in ``shift`` mode, or the 9,720 endpoints behind clock gates are left unconstrained. We read it that way in every mode, which leaves the ``func`` figures unchanged.

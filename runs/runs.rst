@@ -177,3 +177,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 14,237
      - 65,467
+   * - :doc:`18_release`
+     - ``make signoff`` in one piece from a clean checkout at 729d543, sign-off passes, every own check passes, the same figures as run 17
+     - +28.01
+     - 0
+     - +9.72
+     - 0
+     - 0
+     - 14,237
+     - 65,467
