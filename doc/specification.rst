@@ -388,9 +388,17 @@ Every enable is the OR of all stage valids of its unit, not of its input valid a
 Scan
 ====
 
-Every flop except the four reset synchronizer flops is mapped to ``DFFHQN`` in synthesis and swapped for its scan twin ``SDFH`` after floorplan, then stitched by location into 8 chains of equal length (one ``scan_in`` and one ``scan_out`` pin each). The synchronizer flops stay off the chains because their clear is asynchronous and must follow ``rst_n`` alone.
+Every flop except the four reset synchronizer flops is mapped to ``DFFHQN`` in synthesis and swapped for its scan twin ``SDFH`` after floorplan, then stitched into 8 chains of equal length, within one flop (one ``scan_in`` and one ``scan_out`` pin each). The synchronizer flops stay off the chains because their clear is asynchronous and must follow ``rst_n`` alone.
 
-``SDFH`` has only a QN output and both its D and its SI paths invert, so the function is kept and every stage of a chain inverts. A value shifted through a chain of odd length comes out inverted, and the scan flush test expects that. Chains are cut into eight columns and run north and back south, so both ends lie near the scan pins on the south edge. ``rst_n`` is held high in shift and capture.
+``SDFH`` has only a QN output and both its D and its SI paths invert, so the function is kept and every stage of a chain inverts. A value shifted through a chain of odd length comes out inverted, and the scan flush test expects that. ``rst_n`` is held high in shift and capture.
+
+The chains are stitched twice. After global placement they follow location only, so that placement and its repair see the scan nets. Once the clock tree is built they are stitched again from the flops' clock leaves (the net at each flop's clock pin):
+
+- The leaves are sorted by the centre of their flops from west to east and cut into eight columns of equal flop count. A leaf that crosses a cut is split across it by location.
+- In a column, the leaves of the west half run north by their centre and those of the east half back south, so both ends of a chain lie near the scan pins on the south edge.
+- Within a leaf, the flops run from the latest clock arrival at FF to the earliest, so every scan input is fed from a flop on its own leaf whose clock arrives no earlier than its own, except at the first flop of each leaf.
+
+A scan path between two flops on one leaf shares the whole tree but the leaf wire, so the 5% early and late derates on the clock cancel along it. Between two leaves they apply to the branches below the last common buffer. On the stitch by location, 2,697 of the 8,246 scan inputs were fed from another leaf, and those took 3,916 of the 4,406 hold buffers before scan inputs at the tree stage, though their launch clock came on average 2.8 ps after the capture clock. Reordered, 7,949 scan inputs are fed from their own leaf and 289 from another (the runs section of the run record gives the tool's lines).
 
 Clock tree
 ==========
@@ -530,6 +538,64 @@ SRAM timing
 The fakeram views are typical only, with a flat 218 ps from clock to output and 50 ps of setup and hold on every input. Sign-off asks a 10% derate on a typical-only view, so the fakeram cells get 10% early and late, and every figure that rests on these views is an estimate (DR-13).
 
 An ``SDFHx1`` beside a macro pin gives about 49 ps at FF against the 50 ps of hold plus 8 ps of uncertainty, so every registered macro input misses by about 9 ps. There are 1,112 of them (73 on each row macro, 264 on each calibration macro), and each needs one to three hold buffers, 1,100 to 3,300 cells. They are counted in the cell estimate and placed in the half-density strips beside the pin groups.
+
+Hold repair
+-----------
+
+Sign-off holds hold at FF to 0 or more, with the 8 ps of hold uncertainty in the constraints. The flow repairs hold twice: at the tree stage, with placement parasitics, to a margin of 13 ps, and in the ECO, on the extracted database, to 10 ps. The ECO's margin covers the reroute after its own repair (a full reroute took the worst endpoint from +5.0 to -0.09 ps in run 12).
+
+The tree stage's margin follows from how hold moves between the tree stage and the extracted database. In a rebuild of release 1.0 at its flow settings (run 19's record, section Hold from the tree to the routed database), the 4,495 endpoints under 20 ps at the tree, that is those near the tree's margin of 15 ps, moved as below at FF, in the flow's constraints (``scan_en`` free):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Class
+     - Endpoints
+     - Mean (ps)
+     - 5th percentile (ps)
+     - 1st percentile (ps)
+     - Worst (ps)
+   * - Scan inputs
+     - 3,516
+     - -0.14
+     - -2.93
+     - -7.70
+     - -13.43
+   * - Macro inputs
+     - 539
+     - +3.28
+     - -3.01
+     - -6.24
+     - -10.84
+   * - Other flops
+     - 330
+     - +3.28
+     - -2.52
+     - -5.48
+     - -6.52
+   * - Chained inputs
+     - 58
+     - -2.01
+     - -6.23
+     - -7.08
+     - -7.08
+   * - Other inputs
+     - 52
+     - -1.41
+     - -4.01
+     - -4.74
+     - -4.74
+   * - All
+     - 4,495
+     - +0.48
+     - -3.08
+     - -7.12
+     - -13.43
+
+On average hold gains a little from the tree stage to the routed database, and the margin serves only the tail. The tree stage's margin is the ECO's 10 ps plus the 3.1 ps that the 5th percentile of all classes lost, 13 ps, so that about one endpoint in twenty near the margin is left to the ECO, which repairs it on extracted parasitics. By the distribution above that is about 230 endpoints against about 90 at 15 ps (46 fell under 10 ps in the rebuild at 15 ps, none under 0). The chained inputs lose more (6.2 ps at the 5th percentile) and are left to the ECO in a larger share.
+
+Repair takes one hold buffer a call, the one with the most delay per area among the allowed cells. With the platform's barred list that is ``BUFx2``, about 15 ps at FF, and a chained input took chains of up to nine. The kit's hold buffer ``HB4xp67`` gives about 35 ps at FF and 70 ps at SS in 1.4 times the area of ``BUFx2``; it is barred with the platform's other ``xp`` cells, which are barred to ease congestion, but it has two pins across seven tracks like ``BUFx4``. The tree stage therefore repairs hold in two steps: first with ``HB4xp67`` allowed, where the setup slack stays above 20 ps after each buffer, then with the barred list as before, in steps of one ``BUFx2``. The ECO uses the barred list only. Without the 20 ps guard, ``HB4xp67`` took the worst setup path at the tree from +16.9 to +3.5 ps; with it, setup at the tree is unchanged.
 
 Sizing
 ------

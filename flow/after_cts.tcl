@@ -328,6 +328,9 @@ dict for {root mean} [root_arrivals] {
   utl::info FLW 924 [format "Root %s at %.1f ps after balance." $root $mean]
 }
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the mean arrival at the registers, so the SDC is read again.
 set ::clock_tree_built 1
@@ -340,7 +343,21 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # REPAIR AT BOTH CORNERS
-repair_timing_helper
+# Setup first, then hold in two steps. Repair picks one hold buffer a call, the one with the most
+# delay per area. With the platform's cells barred that is BUFx2, about 15 ps at FF, and a chained
+# input took chains of up to nine. HB4xp67, the kit's hold buffer, gives about 35 ps at FF in the
+# area of 1.4 BUFx2. The platform bars it with the other xp cells to ease congestion, but it has two
+# pins across seven tracks like BUFx4. It is allowed for the first step only, and only where the
+# setup slack stays above the guard after each buffer: at
+# about 70 ps a buffer at SS, it otherwise took the worst setup path from +16.9 to +3.5 ps at the tree.
+# The second step mends the rest with the barred list as before, in steps of one BUFx2.
+set hold_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
+set hold_setup_guard 20
+repair_timing_helper -setup
+unset_dont_use $hold_cell
+repair_timing -hold -setup_margin $hold_setup_guard -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $hold_cell
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

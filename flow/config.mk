@@ -66,10 +66,11 @@ export BMD_SDC = $(SDC_FILE)
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is met with 15 ps to spare at the tree, 5 ps over the margin of the ECO's timing pass. With
-# 8 ps, 644 endpoints of run 13 stood between 8 and 10 ps at the tree, and the ECO then buffered
-# 964. Flat timing of two abutted instances reads hold 4 to 6 ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold is met with 13 ps to spare at the tree: the ECO's 10 ps and the 3.1 ps by which routing took
+# hold down at the 5th percentile of the 4,495 endpoints under 20 ps at the tree in a rebuild of
+# release 1.0 (specification, section Hold repair). With 8 ps, 644 endpoints of run 13 stood
+# between 8 and 10 ps at the tree, and the ECO then buffered 964.
+export HOLD_SLACK_MARGIN = 13
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

@@ -48,3 +48,25 @@ foreach inst [$block getInsts] {
 }
 puts [format "%d hold buffers, %d before %d macro inputs, %d before %d scan inputs" $total \
   [dict get $counts macro] [dict get $pins macro] [dict get $counts scan] [dict get $pins scan]]
+
+# LIMITS
+# Release 1.1 holds the block to 4,500 hold buffers and its scan inputs to 1,500, half and a third
+# of release 1.0's 8,997 and 4,472. BMD_HOLD_BUFFER_LIMITS gives the two, in that order.
+if {[info exists ::env(BMD_HOLD_BUFFER_LIMITS)] && $::env(BMD_HOLD_BUFFER_LIMITS) ne ""} {
+  if {![regexp {^(\d+) (\d+)$} $::env(BMD_HOLD_BUFFER_LIMITS) -> total_limit scan_limit]} {
+    puts "FAIL BMD_HOLD_BUFFER_LIMITS is '$::env(BMD_HOLD_BUFFER_LIMITS)', not two counts"
+    exit 1
+  }
+  set failed 0
+  foreach {name count limit} [list "hold buffers" $total $total_limit \
+      "hold buffers before scan inputs" [dict get $counts scan] $scan_limit] {
+    set verdict [expr {$count <= $limit ? "PASS" : "FAIL"}]
+    puts "$verdict $count $name, limit $limit"
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
+  }
+  if {$failed} {
+    exit 1
+  }
+}

@@ -42,3 +42,13 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [power]
 mode = "func"
 workload = "test=workload"
+
+# RELEASE 1.1 GOALS
+# Power and standard-cell area may not grow over release 1.0's figures (run 18).
+[[goal]]
+figure = "power_mw"
+max = 94.34
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8131.37
