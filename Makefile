@@ -41,16 +41,21 @@ eco: $(RESULTS)/7_eco.done
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
+# A pass that finds nothing to repair leaves 6_final.odb as it is and writes no 7_eco_changed, and
+# the report that would extract the same database again is left out.
+ECO_REPORT = if [ -f $(RESULTS)/7_eco_changed ]; then $(ORFS) do-6_report; fi
+
 $(RESULTS)/7_eco.done: flow/eco.tcl
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_routed.odb
 	cp $(RESULTS)/6_final.spef $(RESULTS)/6_routed.spef
 	BMD_ECO_PASS=clock $(ECO_RUN) RUN_LOG_NAME_STEM=7_1_eco_clock
-	$(ORFS) do-6_report
+	$(ECO_REPORT)
 	BMD_ECO_PASS=timing $(ECO_RUN) RUN_LOG_NAME_STEM=7_2_eco_timing
-	$(ORFS) do-6_report
+	$(ECO_REPORT)
 	BMD_ECO_PASS=hold $(ECO_RUN) RUN_LOG_NAME_STEM=7_3_eco_hold
-	$(ORFS) do-6_report do-gds
+	$(ECO_REPORT)
+	$(ORFS) do-gds
 	touch $@
 
 # ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction.
@@ -141,7 +146,8 @@ test: model-test cases-check xcheck
 	$(MAKE) early
 
 # SIGN-OFF SCRIPTS
-.PHONY: scan-flush clock-check routed-clock-check hold-classes hold-buffers worst-paths slvt-check two-instance
+.PHONY: scan-flush clock-check routed-clock-check hold-classes hold-buffers scan-hold-causes hold-drift worst-paths \
+	slvt-check two-instance
 
 # These read the routed database unless CHECK_ODB names an earlier one (3_place.odb, 4_cts.odb).
 CHECKS := $(CURDIR)/build/checks
@@ -181,8 +187,22 @@ hold-classes:
 	done
 
 # Hold buffers before the macro inputs and the scan inputs
+HOLD_BUFFER_LIMITS ?= 4500 1500
 hold-buffers:
-	BMD_ODB=$(CHECK_ODB) $(OPENROAD) scripts/hold_buffers.tcl
+	BMD_ODB=$(CHECK_ODB) BMD_HOLD_BUFFER_LIMITS="$(HOLD_BUFFER_LIMITS)" $(OPENROAD) scripts/hold_buffers.tcl
+
+# Scan inputs by the leaves of their launch and capture flops, with their hold buffers
+scan-hold-causes:
+	BMD_ODB=$(CHECK_ODB) BMD_SPEF=$(CHECK_SPEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/scan_hold_causes.tcl
+
+# Change in hold at FF from the tree stage to the routed database before the ECO, by class
+hold-drift:
+	mkdir -p $(CHECKS)/drift
+	BMD_ODB=$(RESULTS)/4_cts.odb BMD_OUT=$(CHECKS)/drift/tree.txt FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) scripts/hold_endpoints.tcl
+	BMD_ODB=$(RESULTS)/6_routed.odb BMD_SPEF=$(RESULTS)/6_routed.spef BMD_OUT=$(CHECKS)/drift/routed.txt \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/hold_endpoints.tcl
+	python3 scripts/hold_drift.py $(CHECKS)/drift/tree.txt $(CHECKS)/drift/routed.txt --window 20
 
 # Worst setup and hold paths per mode and corner on the final database, for the run records
 worst-paths:
@@ -199,7 +219,8 @@ routed-clock-check:
 # From a clean build: the flow to GDS with the ECO and the hand-off views, the sign-off run, then
 # the project's own checks. Every check runs even when an earlier one fails, and any failure fails
 # the target.
-SIGNOFF_CHECKS := scan-flush clock-check routed-clock-check hold-classes hold-buffers worst-paths two-instance xcheck
+SIGNOFF_CHECKS := scan-flush clock-check routed-clock-check hold-classes hold-buffers scan-hold-causes hold-drift \
+	worst-paths two-instance xcheck
 .PHONY: signoff
 
 signoff:

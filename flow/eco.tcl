@@ -10,8 +10,8 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
-# The stages before routing keep 8 ps of hold margin. Here 10 ps covers the full reroute after the
-# repair, which took the worst endpoint from +5.0 to -0.09 ps in run 12. On the extracted database
+# The tree stage keeps 13 ps of hold margin. Here 10 ps covers the reroute after the repair: a full
+# reroute took the worst endpoint from +5.0 to -0.09 ps in run 12. On the extracted database
 # the flow and sign-off then read the same hold slack. Slews are repaired down to 10% under the
 # Liberty limit, since sign-off read 336 ps where the flow saw five pins over 320 ps.
 set setup_margin 0
@@ -92,18 +92,29 @@ if {$pass eq "clock"} {
 }
 
 # NOTHING TO FIX
-# The database then goes on unchanged, so that the final report and the GDS are made the same way.
+# The database then stays as 6_final.odb, and no 7_eco_changed tells the Makefile to extract it again.
+file delete $::env(RESULTS_DIR)/7_eco_changed
 if {!$needed} {
   utl::info FLW 932 "Nothing to repair in the $pass pass, the routed database is kept as it is."
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 }
 
 # SNAPSHOT
+# Each cell's master and location, and each net's pins, so that the nets the repair changes can be
+# told from the rest afterwards.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # REPAIR
@@ -196,47 +207,130 @@ foreach inst $locked {
 }
 
 # WIRES
-# Every signal wire is taken out and detailed routing starts again from the global routes. Routing
-# only the changed nets and their neighbours' nets stalled at 120 markers for 60 passes after the
-# clock pass, where a full detailed route of this block ends with none. After 12 hold buffers, each
-# pass of such a route still took 14 minutes on four threads, with 101 markers after the first.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
+# Only the nets that the repair changed lose their wires: nets with a new, resized or moved cell on
+# them, and nets whose pins changed. The detailed router keeps the wires of every other net and
+# routes the new ones first (its first passes leave nets that have wires alone), then mends markers
+# where they stand, which may move a neighbour's wire.
+# Run 12's clock pass routed the changed nets and the nets of every cell within a row of a changed
+# one, and stalled at 120 markers (M2 end-of-line keep-out, shorts and rechecks at 28 places).
+# BMD_ECO_WIRES=all takes out every signal wire as releases up to 1.0 did.
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed_insts $inst
+  }
 }
-utl::info FLW 933 "$destroyed signal wires taken out for rerouting."
+set reroute {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute $name 1
+  }
+}
+set wires_mode [expr {[info exists ::env(BMD_ECO_WIRES)] && $::env(BMD_ECO_WIRES) ne "" ? $::env(BMD_ECO_WIRES) : "changed"}]
+if {$wires_mode ni {changed all}} {
+  utl::error FLW 945 "BMD_ECO_WIRES is '$wires_mode', not changed or all."
+}
+proc take_out_wires {names} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  return $destroyed
+}
+proc all_signal_nets {} {
+  return [lmap net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    $net getName
+  }]
+}
+set signal_wires [llength [lmap net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set net
+}]]
+utl::info FLW 946 "[llength $changed_insts] cells new, resized or moved, [dict size $reroute] nets changed."
+if {$wires_mode eq "all"} {
+  set destroyed [take_out_wires [all_signal_nets]]
+} else {
+  set destroyed [take_out_wires [dict keys $reroute]]
+}
+utl::info FLW 933 "$destroyed of $signal_wires signal wires taken out for rerouting."
 
 # ROUTE
 global_route -end_incremental
 
 # Detailed routing can still stop with DRT-1231 on a pin of an untouched net, since it finds new
 # access points for cells whose neighbours kept theirs. The nets of the pins that it names lose
-# their wires, and routing runs again.
-proc route_eco {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_$::env(BMD_ECO_PASS)_drc.rpt -verbose 1
+# their wires, and routing runs again. A routing of the changed nets that still has markers after
+# its passes falls back to taking out every signal wire.
+proc route_eco {{passes ""}} {
+  set args [list -output_drc $::env(REPORTS_DIR)/7_eco_$::env(BMD_ECO_PASS)_drc.rpt -verbose 1]
+  if {$passes ne ""} {
+    lappend args -droute_end_iter $passes
+  }
+  detailed_route {*}$args
 }
 
-set route_log $::env(LOG_DIR)/7_eco_${pass}_route.log
-for {set attempt 1} {1} {incr attempt} {
-  file delete $route_log
-  if {![catch {tee -file $route_log route_eco} message]} {
-    break
-  }
-  set file [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+proc eco_markers {} {
+  set file [open $::env(REPORTS_DIR)/7_eco_$::env(BMD_ECO_PASS)_drc.rpt]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
-  if {$attempt == 3 || ![llength $pins]} {
-    error $message
-  }
-  foreach {line name} $pins {
-    set inst [$block findInst [file dirname $name]]
-    set net [[$inst findITerm [file tail $name]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  return $count
+}
+
+proc route_with_retries {passes} {
+  set block [ord::get_db_block]
+  set route_log $::env(LOG_DIR)/7_eco_$::env(BMD_ECO_PASS)_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $route_log
+    if {![catch {tee -file $route_log [list route_eco $passes]} message]} {
+      return
     }
-    utl::warn FLW 939 "$name has no access point, [$net getName] is routed again."
+    set file [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$attempt == 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line name} $pins {
+      set inst [$block findInst [file dirname $name]]
+      set net [[$inst findITerm [file tail $name]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 939 "$name has no access point, [$net getName] is routed again."
+    }
+  }
+}
+
+# Twelve passes: the three that route the new nets and nine that mend markers, where a full route of
+# this block ended with none after its seventh.
+set incremental_passes 12
+if {$wires_mode eq "all"} {
+  route_with_retries ""
+} else {
+  route_with_retries $incremental_passes
+  set markers [eco_markers]
+  utl::info FLW 947 "Routing of the changed nets ended with $markers markers."
+  if {$markers} {
+    set destroyed [take_out_wires [all_signal_nets]]
+    utl::warn FLW 948 "$markers markers left after $incremental_passes passes, $destroyed signal wires taken out for a full reroute."
+    route_with_retries ""
   }
 }
 repair_antennas
@@ -251,3 +345,4 @@ check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+close [open $::env(RESULTS_DIR)/7_eco_changed w]
