@@ -42,6 +42,25 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 935 "[llength $unbuffered] output ports without a buffer of their own."
 
+# UNBUFFERED INPUTS
+# Sign-off wants a buffer between every port and its logic; a hold buffer (BUF or HB) counts. Once
+# the chains are stitched again after the tree, a chain's first flop can sit on its scan_in pin's
+# net with neither between (scan_in[7] in run 19).
+proc is_input_buffer {pin} {
+  return [expr {[$pin isInputSignal] && [regexp {^(BUF|HB)} [[[$pin getInst] getMaster] getName]]}]
+}
+
+set unbuffered_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set pins [$net getITerms]
+  if {[llength $pins] != 1 || ![is_input_buffer [lindex $pins 0]]} {
+    lappend unbuffered_inputs $bterm
+  }
+}
+utl::info FLW 949 "[llength $unbuffered_inputs] input ports without a buffer of their own."
+
 # CLOCK SLEW
 # Sign-off holds register clock pins to 60 ps at TT. These slews come from the wires and read only
 # about 6% higher at SS, so any load of a clock net over 56 ps here is split off its net, leaf
@@ -78,14 +97,16 @@ utl::info FLW 940 [format "%d clock nets with loads over %d ps, %d loads." [dict
 set pass $::env(BMD_ECO_PASS)
 if {$pass eq "clock"} {
   set unbuffered {}
+  set unbuffered_inputs {}
   set needed [dict size $slow_clock_pins]
 } elseif {$pass eq "timing"} {
   set slow_clock_pins {}
   set needed [expr {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $unbuffered]
-    || $slew_misses || $capacitance_misses}]
+    || [llength $unbuffered_inputs] || $slew_misses || $capacitance_misses}]
 } elseif {$pass eq "hold"} {
   set slow_clock_pins {}
   set unbuffered {}
+  set unbuffered_inputs {}
   set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $capacitance_misses}]
 } else {
   utl::error FLW 944 "BMD_ECO_PASS is '$pass', not clock, timing or hold."
@@ -177,6 +198,21 @@ foreach bterm $unbuffered {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
   $bterm connect $port_net
+  utl::info FLW 936 "[$bterm getName]: port buffer [$buffer getName]."
+  incr index
+}
+foreach bterm $unbuffered_inputs {
+  set net [$bterm getNet]
+  set port_net [odb::dbNet_create $block port_buffer_net_$index]
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$index]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
   utl::info FLW 936 "[$bterm getName]: port buffer [$buffer getName]."
   incr index
 }
@@ -320,11 +356,26 @@ proc route_with_retries {passes} {
 
 # Twelve passes: the three that route the new nets and nine that mend markers, where a full route of
 # this block ended with none after its seventh.
+# The clock nets that the ECO does not change are held as fixed while it routes, so that mending a
+# marker cannot move them. In run 19 the passes that mend markers moved clock_trunk_net_2, a wide
+# trunk wire, to within the kit's spacing of a new net on M5, which the router took by the trunk's
+# own rule and sign-off by the kit's.
 set incremental_passes 12
 if {$wires_mode eq "all"} {
   route_with_retries ""
 } else {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $reroute [$net getName]]} {
+      $net setWireType FIXED
+      lappend held [$net getName]
+    }
+  }
+  utl::info FLW 956 "[llength $held] clock nets held as fixed while the changed nets route."
   route_with_retries $incremental_passes
+  foreach name $held {
+    [$block findNet $name] setWireType ROUTED
+  }
   set markers [eco_markers]
   utl::info FLW 947 "Routing of the changed nets ended with $markers markers."
   if {$markers} {
