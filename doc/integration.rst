@@ -107,8 +107,9 @@ Scan
 - The scan flops have only an inverting output, so every stage of a chain inverts. Pattern generation must follow that, and a chain of odd length returns a flushed value inverted.
 - ``scan_en`` also opens every clock gate. It must be held at 0 in functional mode.
 - The four reset synchronizer flops (two at the south, two at the dose port) are not on the chains. ``rst_n`` must be held high during shift and capture.
+- The order of the flops on a chain follows the clock tree (specification, section Scan) and may change with any rebuild of the layout. Pattern generation must read it from the hand-off netlist, not from an earlier release.
 
-Each instance has 8,246 scan flops in eight chains, chains 0 and 4 of 1,030 flops and the other six of 1,031 (run 18, ``make scan-flush``). A chain of 1,030 returns a flushed value as it went in, and a chain of 1,031 inverted.
+Each instance has 8,246 scan flops in eight chains, chains 0 and 4 of 1,030 flops and the other six of 1,031 (runs 18 and 19, ``make scan-flush``). A chain of 1,030 returns a flushed value as it went in, and a chain of 1,031 inverted.
 
 Power and layers
 ================

@@ -186,3 +186,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 14,237
      - 65,467
+   * - :doc:`19_release`
+     - ``make signoff`` in one piece from a clean checkout at 102d5fb: scan chains by clock leaf, ``HB4xp67`` hold repair, incremental ECO; sign-off fails (``electrical``, ``routing``, ``record``)
+     - +16.77
+     - 0
+     - +9.42
+     - 0
+     - 0
+     - 13,775
+     - 58,380
