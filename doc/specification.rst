@@ -398,7 +398,7 @@ The chains are stitched twice. After global placement they follow location only,
 - In a column, the leaves of the west half run north by their centre and those of the east half back south, so both ends of a chain lie near the scan pins on the south edge.
 - Within a leaf, the flops run from the latest clock arrival at FF to the earliest, so every scan input is fed from a flop on its own leaf whose clock arrives no earlier than its own, except at the first flop of each leaf.
 
-A scan path between two flops on one leaf shares the whole tree but the leaf wire, so the 5% early and late derates on the clock cancel along it. Between two leaves they apply to the branches below the last common buffer. On the stitch by location, 2,697 of the 8,246 scan inputs were fed from another leaf, and those took 3,916 of the 4,406 hold buffers before scan inputs at the tree stage, though their launch clock came on average 2.8 ps after the capture clock. Reordered, 7,949 scan inputs are fed from their own leaf and 289 from another (the runs section of the run record gives the tool's lines).
+A scan path between two flops on one leaf shares the whole tree but the leaf wire, so the 5% early and late derates on the clock cancel along it. Between two leaves they apply to the branches below the last common buffer. On the stitch by location, 2,697 of the 8,246 scan inputs were fed from another leaf, and those took 3,916 of the 4,406 hold buffers before scan inputs at the tree stage, though their launch clock came on average 2.8 ps after the capture clock. Reordered, 7,949 scan inputs are fed from their own leaf and 289 from another (run 19's record gives the tool's lines).
 
 Clock tree
 ==========
@@ -595,7 +595,7 @@ The tree stage's margin follows from how hold moves between the tree stage and t
 
 On average hold gains a little from the tree stage to the routed database, and the margin serves only the tail. The tree stage's margin is the ECO's 10 ps plus the 3.1 ps that the 5th percentile of all classes lost, 13 ps, so that about one endpoint in twenty near the margin is left to the ECO, which repairs it on extracted parasitics. By the distribution above that is about 230 endpoints against about 90 at 15 ps (46 fell under 10 ps in the rebuild at 15 ps, none under 0). The chained inputs lose more (6.2 ps at the 5th percentile) and are left to the ECO in a larger share.
 
-Repair takes one hold buffer a call, the one with the most delay per area among the allowed cells. With the platform's barred list that is ``BUFx2``, about 15 ps at FF, and a chained input took chains of up to nine. The kit's hold buffer ``HB4xp67`` gives about 35 ps at FF and 70 ps at SS in 1.4 times the area of ``BUFx2``; it is barred with the platform's other ``xp`` cells, which are barred to ease congestion, but it has two pins across seven tracks like ``BUFx4``. The tree stage therefore repairs hold in two steps: first with ``HB4xp67`` allowed, where the setup slack stays above 20 ps after each buffer, then with the barred list as before, in steps of one ``BUFx2``. The ECO uses the barred list only. Without the 20 ps guard, ``HB4xp67`` took the worst setup path at the tree from +16.9 to +3.5 ps; with it, setup at the tree is unchanged.
+Repair takes one hold buffer a call, the one with the most delay per area among the allowed cells. With the platform's barred list that is ``BUFx2``, about 15 ps at FF, and a chained input took chains of up to nine. The kit's hold buffer ``HB4xp67`` gives about 35 ps at FF and 70 ps at SS in 1.4 times the area of ``BUFx2``; it is barred with the platform's other ``xp`` cells, which are barred to ease congestion, but it has two pins across seven tracks like ``BUFx4``. The tree stage therefore repairs hold in two steps: first with ``HB4xp67`` allowed, where the setup slack stays above 20 ps after each buffer, then with the barred list as before, in steps of one ``BUFx2``. The ECO uses the barred list only. Without the 20 ps guard, ``HB4xp67`` took the worst setup path at the tree from +16.9 to +3.5 ps; with it, setup at the tree is unchanged. The guard rests on placement parasitics: routed, an ``HB4xp67`` that drives a long wire took up to twice its delay at the tree (144.4 ps at SS on run 19's worst setup path), so the guard does not hold after routing.
 
 Sizing
 ------
