@@ -12,7 +12,7 @@ Release 1.1: hold buffers and an ECO that keeps the routed wires
    SIGNOFF FAIL jabugo_bmd (not signed off): 26 passed; failed: routing, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 - ``electrical``: ``scan_in[7]`` feeds the first flop of chain 7 with no buffer between. The port had no buffer of its own at placement in release 1.0 either; there the flop's scan input took hold buffers at the tree, which count as a buffer. After the reorder the chain's first flop needs none. ``flow/eco.tcl`` now gives such an input port a buffer of its own, as it did for output ports; on run 19's routed database its timing pass, run up to the reroute, named ``scan_in[7]`` alone (``FLW-0949``). A full run with it has not been made.
-- ``routing``: two M5 spacings at the wide clock trunk wire. The ECO's passes that mend markers moved ``clock_trunk_net_2`` and ``clock_delay_net_11_0``, which no change had touched, and ``net7824`` is a net that the ECO made (``scripts/wire_diff.py`` on the DEF before and after the ECO). The router holds the trunk to its own rule's spacing and sign-off holds it to the kit's. ``flow/eco.tcl`` now holds every clock net that the ECO does not change as fixed while it routes; a trial of the ECO with both fixes on a copy of run 19's routed database was running when this record was written, and its result is not in it.
+- ``routing``: two M5 spacings at the wide clock trunk wire. The ECO's passes that mend markers moved ``clock_trunk_net_2`` and ``clock_delay_net_11_0``, which no change had touched, and ``net7824`` is a net that the ECO made (``scripts/wire_diff.py`` on the DEF before and after the ECO). The router holds the trunk to its own rule's spacing and sign-off holds it to the kit's. ``flow/eco.tcl`` now holds every clock net that the ECO does not change as fixed while it routes; a trial of the ECO with both fixes on a copy of run 19's routed database (below) shows that this does not mend it.
 - ``record``: cell area (7,668.7 against 8,131.4 um2) and wire length (387,109 against 367,970 um) moved by more than 2%, as this release means them to. ``signoff run --record`` on run 19's build then wrote ``runs/signoff.csv`` (below).
 - ``signoff run signoff/jabugo_bmd.toml --record`` (its own ``--out``, six threads) on run 19's build wrote ``runs/signoff.csv`` with run 19's figures; its verdict is the same but for the record::
 
@@ -202,6 +202,17 @@ Even four changed wires gave 124 markers in the first pass, and 38 gave 616, so 
 
 The pre-ECO figures are worse than the rebuild's (setup +27.29 ps, hold +3.42 ps, 67 slews): 216 input pins at SS over the slew limit less 10%, driven by placement's ``BUFx10``, ``BUFx6f`` and ``BUFx5`` and by scan flops, not by hold buffers. The worst setup path before the ECO, from ``u_stream_in.beat_valid`` to ``u_cal_table.write_data[0][115]``, has no hold buffer and read +98.6 ps at the tree in both run 19 and the rebuild; routed, its ``BUFx10`` net took 179 ps to the far ``NAND2x1`` (-1.5 ps), where the rebuild's ECO had split that net for slew. The total wire length after detailed routing is 387,140 um against 367,931 um in the rebuild (+5.2%), and 480,692 um against 466,009 um after global routing (+3.2%). The flops of a leaf run from the latest clock to the earliest, not by location, which lengthens the scan wires inside a leaf; that, and the routes it displaces, is the likely cause, and was not separated from others.
 
+The ECO with the two fixes, on run 19's routed database
+--------------------------------------------------------
+
+``flow/eco.tcl`` of commit 569a77d ran its three passes, their reports and the GDS on a copy of run 19's routed database (six threads, beside other runs), then ``signoff run --only routing,electrical``. The timing pass named ``scan_in[7]`` as its one unbuffered input (``FLW-0949``), held 480 clock nets fixed (``FLW-0956``), took out 39 wires, and routed them in 24.5 minutes to no marker (697, 46, 43, 3, 3, 0); the hold pass found nothing (setup +13.47 ps, hold +9.42 ps in the ECO's reading)::
+
+   PASS  electrical   13 of 13 items passed, 189 s
+   FAIL  routing      5 of 6 items passed, 551 s
+           fail rules/Metal_Spacing/M5: 2 in .../routing/violations.txt: clock_delay_net_11_0 and clock_trunk_net_2 at 43.956 215.382 um, clock_trunk_net_2 and net7824 at 43.380 170.484 um
+
+The port buffer mends ``electrical``. The two spacings stay where they were. The trunk's shapes are the same as before the ECO (only the ``TAPER`` marks of its M1 and M2 stubs are gone from its DEF), so holding it did not matter: both neighbours are nets that the ECO changes. ``clock_delay_net_11_0`` feeds the clock split that the clock pass adds (``clock_split_0``) and is routed again, and ``net7824`` is a net that the ECO makes. The router keeps them at the trunk rule's spacing (0.072 um), and sign-off holds the 0.12 um trunk to the kit's spacing for its width. A fix would give the trunk rule the kit's spacing for that width, or keep the ECO's new routes off the trunk; neither has been tried.
+
 Stages
 ------
 
@@ -366,7 +377,7 @@ The worst ``func`` setup path is again a chained input, ``slot_w_row[1]``, after
 Not run
 -------
 
-- A full run with the two fixes of ``flow/eco.tcl`` made after run 19 (a buffer for an unbuffered input port, clock nets held while the ECO routes), and sign-off of the ECO trial with them.
+- A full run with the two fixes of ``flow/eco.tcl`` made after run 19 (a buffer for an unbuffered input port, clock nets held while the ECO routes). Of sign-off, only ``routing`` and ``electrical`` ran on the ECO trial.
 - ``signoff run --release``: with ``routing`` and ``electrical`` failing on this build it cannot pass, and it was not run.
 - A clean ``make signoff`` at the commit that holds run 19's record; with the record in place it is the release run of 1.1.
 - ``make slvt-check`` is not part of ``make signoff``; it was run by hand on this build.
