@@ -357,9 +357,9 @@ proc route_with_retries {passes} {
 # Twelve passes: the three that route the new nets and nine that mend markers, where a full route of
 # this block ended with none after its seventh.
 # The clock nets that the ECO does not change are held as fixed while it routes, so that mending a
-# marker cannot move them. In run 19 the passes that mend markers moved clock_trunk_net_2, a wide
-# trunk wire, to within the kit's spacing of a new net on M5, which the router took by the trunk's
-# own rule and sign-off by the kit's.
+# marker cannot move them. This does not mend run 19's two M5 spacings at clock_trunk_net_2: there
+# the ECO's own changed nets were routed beside the trunk at its rule's spacing, where sign-off asks
+# the kit's spacing for the trunk's width.
 set incremental_passes 12
 if {$wires_mode eq "all"} {
   route_with_retries ""

@@ -12,7 +12,7 @@ Release 1.1: hold buffers and an ECO that keeps the routed wires
    SIGNOFF FAIL jabugo_bmd (not signed off): 26 passed; failed: routing, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 - ``electrical``: ``scan_in[7]`` feeds the first flop of chain 7 with no buffer between. The port had no buffer of its own at placement in release 1.0 either; there the flop's scan input took hold buffers at the tree, which count as a buffer. After the reorder the chain's first flop needs none. ``flow/eco.tcl`` now gives such an input port a buffer of its own, as it did for output ports; on run 19's routed database its timing pass, run up to the reroute, named ``scan_in[7]`` alone (``FLW-0949``). A full run with it has not been made.
-- ``routing``: two M5 spacings at the wide clock trunk wire. The ECO's passes that mend markers moved ``clock_trunk_net_2`` and ``clock_delay_net_11_0``, which no change had touched, and ``net7824`` is a net that the ECO made (``scripts/wire_diff.py`` on the DEF before and after the ECO). The router holds the trunk to its own rule's spacing and sign-off holds it to the kit's. ``flow/eco.tcl`` now holds every clock net that the ECO does not change as fixed while it routes; a trial of the ECO with both fixes on a copy of run 19's routed database (below) shows that this does not mend it.
+- ``routing``: two M5 spacings at the wide clock trunk wire, with ``clock_delay_net_11_0``, which the ECO's clock pass gave a new load (its split buffer) and routed again, and ``net7824``, a net that the ECO made. ``scripts/wire_diff.py`` on the DEF before and after the ECO first read the trunk as moved; its shapes are the same, and only the ``TAPER`` marks of its M1 and M2 stubs differ. ``flow/eco.tcl`` now holds every clock net that the ECO does not change as fixed while it routes; a trial of the ECO with both fixes on a copy of run 19's routed database (below) shows that this does not mend it.
 - ``record``: cell area (7,668.7 against 8,131.4 um2) and wire length (387,109 against 367,970 um) moved by more than 2%, as this release means them to. ``signoff run --record`` on run 19's build then wrote ``runs/signoff.csv`` (below).
 - ``signoff run signoff/jabugo_bmd.toml --record`` (its own ``--out``, six threads) on run 19's build wrote ``runs/signoff.csv`` with run 19's figures; its verdict is the same but for the record::
 
