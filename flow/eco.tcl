@@ -14,7 +14,10 @@ set_propagated_clock [all_clocks]
 # reroute took the worst endpoint from +5.0 to -0.09 ps in run 12. On the extracted database
 # the flow and sign-off then read the same hold slack. Slews are repaired down to 10% under the
 # Liberty limit, since sign-off read 336 ps where the flow saw five pins over 320 ps.
-set setup_margin 0
+# The timing pass repairs setup to 30 ps, 2 ps over the release's +28.0 ps at SS: placement
+# parasitics gave a hold buffer on a chained input about 70 ps, routed it took 144 ps (run 19), so
+# only the routed database shows which paths fall short. The hold pass mends only misses, as before.
+set setup_margin [expr {$::env(BMD_ECO_PASS) eq "timing" ? 30 : 0}]
 set hold_margin 10
 set slew_margin 10
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -357,12 +360,53 @@ proc route_with_retries {passes} {
 # Twelve passes: the three that route the new nets and nine that mend markers, where a full route of
 # this block ended with none after its seventh.
 # The clock nets that the ECO does not change are held as fixed while it routes, so that mending a
-# marker cannot move them. This does not mend run 19's two M5 spacings at clock_trunk_net_2: there
-# the ECO's own changed nets were routed beside the trunk at its rule's spacing, where sign-off asks
-# the kit's spacing for the trunk's width.
+# marker cannot move them, and the trunk's kept wires are framed (above).
+# TRUNK FRAMES
+# The detailed router spaces a new wire from a kept wire of a non-default rule by the width of the
+# new wire alone: a check of run 19's final database with the rule on the trunk nets found no
+# marker where sign-off, which reads those nets at the kit's spacing for their width, found the two
+# M5 spacings. A kept trunk shape wider than its layer's minimum is therefore framed, while the
+# changed nets route, by four blockages of the layer's minimum width, each at its minimum spacing
+# from the shape. A wire that keeps its minimum spacing from the frame keeps the kit's spacing for
+# the trunk's width (0.072 um on M5) from the trunk. The frames go before the database is written.
+proc trunk_frames {keep} {
+  set block [ord::get_db_block]
+  set frames {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [$net getWire] eq "NULL"
+        || [dict exists $keep [$net getName]]} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} continue
+        set layer [$shape getTechLayer]
+        set width [$layer getWidth]
+        set wide [expr {min([$shape getDX], [$shape getDY])}]
+        if {$wide <= $width} continue
+        set gap [expr {[$layer getSpacing $wide] - [$layer getSpacing]}]
+        set x0 [expr {[$shape xMin] - $gap}]
+        set y0 [expr {[$shape yMin] - $gap}]
+        set x1 [expr {[$shape xMax] + $gap}]
+        set y1 [expr {[$shape yMax] + $gap}]
+        foreach box [list [list $x0 $y0 [expr {$x0 + $width}] $y1] [list [expr {$x1 - $width}] $y0 $x1 $y1] \
+                         [list $x0 $y0 $x1 [expr {$y0 + $width}]] [list $x0 [expr {$y1 - $width}] $x1 $y1]] {
+          lappend frames [odb::dbObstruction_create $block $layer {*}$box]
+        }
+      }
+    }
+  }
+  return $frames
+}
+
 set incremental_passes 12
 if {$wires_mode eq "all"} {
   route_with_retries ""
+  set frames {}
 } else {
   set held {}
   foreach net [$block getNets] {
@@ -372,6 +416,8 @@ if {$wires_mode eq "all"} {
     }
   }
   utl::info FLW 956 "[llength $held] clock nets held as fixed while the changed nets route."
+  set frames [trunk_frames $reroute]
+  utl::info FLW 957 "[llength $frames] frame blockages around the kept trunk wires."
   route_with_retries $incremental_passes
   foreach name $held {
     [$block findNet $name] setWireType ROUTED
@@ -379,6 +425,10 @@ if {$wires_mode eq "all"} {
   set markers [eco_markers]
   utl::info FLW 947 "Routing of the changed nets ended with $markers markers."
   if {$markers} {
+    foreach frame $frames {
+      odb::dbObstruction_destroy $frame
+    }
+    set frames {}
     set destroyed [take_out_wires [all_signal_nets]]
     utl::warn FLW 948 "$markers markers left after $incremental_passes passes, $destroyed signal wires taken out for a full reroute."
     route_with_retries ""
@@ -387,6 +437,9 @@ if {$wires_mode eq "all"} {
 repair_antennas
 if {[check_antennas]} {
   route_eco
+}
+foreach frame $frames {
+  odb::dbObstruction_destroy $frame
 }
 
 # FILL
