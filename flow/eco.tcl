@@ -361,47 +361,8 @@ proc route_with_retries {passes} {
 # this block ended with none after its seventh.
 # The clock nets that the ECO does not change are held as fixed while it routes, so that mending a
 # marker cannot move them, and the trunk's kept wires are framed (above).
-# TRUNK FRAMES
-# The detailed router spaces a new wire from a kept wire of a non-default rule by the width of the
-# new wire alone: a check of run 19's final database with the rule on the trunk nets found no
-# marker where sign-off, which reads those nets at the kit's spacing for their width, found the two
-# M5 spacings. A kept trunk shape wider than its layer's minimum is therefore framed, while the
-# changed nets route, by four blockages of the layer's minimum width, each at its minimum spacing
-# from the shape. A wire that keeps its minimum spacing from the frame keeps the kit's spacing for
-# the trunk's width (0.072 um on M5) from the trunk. The frames go before the database is written.
-proc trunk_frames {keep} {
-  set block [ord::get_db_block]
-  set frames {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [$net getWire] eq "NULL"
-        || [dict exists $keep [$net getName]]} continue
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} continue
-        set layer [$shape getTechLayer]
-        set width [$layer getWidth]
-        set wide [expr {min([$shape getDX], [$shape getDY])}]
-        if {$wide <= $width} continue
-        set gap [expr {[$layer getSpacing $wide] - [$layer getSpacing]}]
-        set x0 [expr {[$shape xMin] - $gap}]
-        set y0 [expr {[$shape yMin] - $gap}]
-        set x1 [expr {[$shape xMax] + $gap}]
-        set y1 [expr {[$shape yMax] + $gap}]
-        foreach box [list [list $x0 $y0 [expr {$x0 + $width}] $y1] [list [expr {$x1 - $width}] $y0 $x1 $y1] \
-                         [list $x0 $y0 $x1 [expr {$y0 + $width}]] [list $x0 [expr {$y1 - $width}] $x1 $y1]] {
-          lappend frames [odb::dbObstruction_create $block $layer {*}$box]
-        }
-      }
-    }
-  }
-  return $frames
-}
+# TRUNK FRAMES (trunk_frames.tcl)
+source [file join [file dirname [info script]] trunk_frames.tcl]
 
 set incremental_passes 12
 if {$wires_mode eq "all"} {
