@@ -213,9 +213,15 @@ foreach bterm $unbuffered_inputs {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
+  # The port keeps its net, whose name the netlist writer gives the port, and the loads move to the
+  # buffer's output. Moving the port instead wrote the buffer as the driver of an input port in
+  # run 21's netlist, which the hand-off's SPEF check failed.
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
   utl::info FLW 936 "[$bterm getName]: port buffer [$buffer getName]."
   incr index
 }
