@@ -411,6 +411,8 @@ The clock network is built in SLVT. Every tree net whose estimate at a load read
 
 The macro clock pins are taken off the net before the tree is built and hung on the register tree afterwards, next to the registers at their pins.
 
+The ECO routes again only the nets that it changes, beside trunk wires that it keeps. The detailed router spaces a new wire from a kept wire of the trunk's rule by the new wire's width alone (0.024 um on M5), where the kit asks 0.072 um beside a wire of 0.12 um, and sign-off reads the trunk at the kit's spacing for its width: two such spacings failed sign-off in run 19. While the ECO routes, each kept trunk shape of 1 um or more that is wider than its layer's minimum is therefore framed along its long sides by blockages of the minimum width at the minimum spacing, cut clear of every shape already there (``flow/trunk_frames.tcl``); they go before the database is written. Frames that also met the trunk's own vias made the router take up and reroute the trunk in run 20, and the insertion delay rose to 358.9 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
@@ -595,7 +597,7 @@ The tree stage's margin follows from how hold moves between the tree stage and t
 
 On average hold gains a little from the tree stage to the routed database, and the margin serves only the tail. The tree stage's margin is the ECO's 10 ps plus the 3.1 ps that the 5th percentile of all classes lost, 13 ps, so that about one endpoint in twenty near the margin is left to the ECO, which repairs it on extracted parasitics. By the distribution above that is about 230 endpoints against about 90 at 15 ps (46 fell under 10 ps in the rebuild at 15 ps, none under 0). The chained inputs lose more (6.2 ps at the 5th percentile) and are left to the ECO in a larger share.
 
-Repair takes one hold buffer a call, the one with the most delay per area among the allowed cells. With the platform's barred list that is ``BUFx2``, about 15 ps at FF, and a chained input took chains of up to nine. The kit's hold buffer ``HB4xp67`` gives about 35 ps at FF and 70 ps at SS in 1.4 times the area of ``BUFx2``; it is barred with the platform's other ``xp`` cells, which are barred to ease congestion, but it has two pins across seven tracks like ``BUFx4``. The tree stage therefore repairs hold in two steps: first with ``HB4xp67`` allowed, where the setup slack stays above 20 ps after each buffer, then with the barred list as before, in steps of one ``BUFx2``. The ECO uses the barred list only. Without the 20 ps guard, ``HB4xp67`` took the worst setup path at the tree from +16.9 to +3.5 ps; with it, setup at the tree is unchanged. The guard rests on placement parasitics: routed, an ``HB4xp67`` that drives a long wire took up to twice its delay at the tree (144.4 ps at SS on run 19's worst setup path), so the guard does not hold after routing.
+Repair takes one hold buffer a call, the one with the most delay per area among the allowed cells. With the platform's barred list that is ``BUFx2``, about 15 ps at FF, and a chained input took chains of up to nine. The kit's hold buffer ``HB4xp67`` gives about 35 ps at FF and 70 ps at SS in 1.4 times the area of ``BUFx2``; it is barred with the platform's other ``xp`` cells, which are barred to ease congestion, but it has two pins across seven tracks like ``BUFx4``. The tree stage therefore repairs hold in two steps: first with ``HB4xp67`` allowed, where the setup slack stays above 20 ps after each buffer, then with the barred list as before, in steps of one ``BUFx2``. The ECO uses the barred list only, and its timing pass repairs setup to 30 ps, 2 ps over release 1.0's +28.0 ps at SS, since only the routed database shows which paths fall short. Without the 20 ps guard, ``HB4xp67`` took the worst setup path at the tree from +16.9 to +3.5 ps; with it, setup at the tree is unchanged. The guard rests on placement parasitics: routed, an ``HB4xp67`` that drives a long wire took up to twice its delay at the tree (144.4 ps at SS on run 19's worst setup path), so the guard does not hold after routing.
 
 Sizing
 ------
