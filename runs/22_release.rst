@@ -1,7 +1,23 @@
 Release 1.1: runs 20 to 22
 ==========================
 
-Run 22, ``make signoff`` from a fresh clone at commit 16656dd with an empty build folder and eight threads, had not ended when this record was first written; its result follows in the section Run 22.
+``make signoff`` ran in one piece from a fresh clone at commit 16656dd, with an empty build folder and eight threads, in 2 hours 2 minutes (run 22). Sign-off passed every check; our own ``make routed-clock-check`` failed before the ECO, as in run 19, and every other own check passed, so ``make signoff`` exited with status 2::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jabugo_bmd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Then, on the same build, ``signoff run signoff/jabugo_bmd.toml --record`` (its own ``--out``, six threads) wrote ``runs/signoff.csv`` with run 22's figures::
+
+   SIGNOFF PASS jabugo_bmd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``signoff run signoff/jabugo_bmd.toml --release`` (its own ``--out``, eight threads), with that record in place, in 9.9 minutes::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jabugo_bmd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` at the commits after 16656dd holds run 22's figures. The layout picture ``runs/route.png`` is drawn from run 22's final database (``scripts/layout_image.py``, as ``make route-image`` does).
 
 Three full runs of ``make signoff`` followed run 19, each from a fresh clone with an empty build folder and eight threads:
 
@@ -88,7 +104,184 @@ Sign-off's ``electrical`` check, which passed on the trial, reads the database, 
 Run 22
 ------
 
-Not ended at the time of writing.
+The flow before the ECO read run 19's figures again (``FLW-0931`` of the clock pass: setup -1.51 ps, hold -9.53 ps, 216 slews). The ECO, from the copy of the routed database to the GDS, took 43.2 minutes on eight threads with nothing beside it::
+
+   clock pass    [INFO FLW-0933] 4 of 55763 signal wires taken out for rerouting.
+                 [INFO FLW-0957] 64 frame blockages around the kept trunk wires.
+                 markers 124, 52, 52, 4, 4, 0; routing 15.4 minutes
+   timing pass   [INFO FLW-0931] Before the ECO: setup -1.23 ps, hold -2.55 ps, 216 slew and 0 capacitance misses.
+                 [INFO RSZ-0051] Resized 25 instances: 0 up, 0 up match, 0 down, 25 VT
+                 [INFO RSZ-0032] Inserted 67 hold buffers.
+                 [INFO FLW-0934] After repair, before rerouting: setup 30.05 ps, hold 10.01 ps.
+                 [INFO FLW-0933] 136 of 55765 signal wires taken out for rerouting.
+                 markers 746, 53, 44, 3, 3, 0; routing 14.3 minutes
+   hold pass     [INFO FLW-0931] Before the ECO: setup 20.71 ps, hold 9.32 ps, 0 slew and 0 capacitance misses.
+                 [INFO FLW-0932] Nothing to repair in the hold pass, the routed database is kept as it is.
+
+Stages
+~~~~~~
+
+From the times of the flow's logs and results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 18 (minutes)
+     - Run 19 (minutes)
+     - Run 22 (minutes)
+   * - Synthesis
+     - 1.7
+     - 2.1
+     - 1.4
+   * - Floorplan and placement
+     - 6.6
+     - 7.0
+     - 4.8
+   * - Tree
+     - 5.0
+     - 4.3
+     - 2.7
+   * - Global routing
+     - 3.8
+     - 3.9
+     - 2.8
+   * - Detailed routing (no marker)
+     - 42.4
+     - 42.7
+     - 29.6
+   * - Fill and final report
+     - 3.3
+     - 4.2
+     - 3.4
+   * - ECO with its reports and GDS
+     - 100.7
+     - 57.4
+     - 43.2
+   * - Hand-off, sign-off run and our own checks
+     - 49.5
+     - 42.4
+     - 34.1
+
+Run 19 ran beside an ECO trial and run 22 alone, which accounts for part of the difference in every stage; the flow before the ECO is the same.
+
+Against run 18
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 18 (release 1.0)
+     - Run 22 (release 1.1)
+   * - Hold buffers (``make hold-buffers``)
+     - 8,997
+     - 1,960
+   * - of them before macro inputs
+     - 1,003 before 953 inputs
+     - 59 before 59 inputs
+   * - of them before scan inputs
+     - 4,472 before 2,801 inputs
+     - 108 before 108 inputs
+   * - of them added by the ECO
+     - 77 (47 in the timing pass, 30 in the hold pass)
+     - 67, all in the timing pass
+   * - Scan inputs fed from another leaf (``make scan-hold-causes``)
+     - 3,750 (rebuild, at the tree)
+     - 291 (final database)
+   * - ECO: wires taken out
+     - 62,797 and 62,862, every signal wire twice
+     - 4 and 136; the hold pass found nothing
+   * - ECO with its reports and GDS, eight threads
+     - 100.7 minutes
+     - 43.2 minutes
+   * - Setup at SS, ``func`` and ``shift``
+     - +28.0 ps, +2,040 ps
+     - +20.7 ps, +2,098 ps
+   * - Hold at FF
+     - +9.7 ps
+     - +9.3 ps
+   * - Insertion delay and skew at SS (``make clock-check``)
+     - 332.0 ps, 45.3 ps
+     - 332.4 ps, 43.5 ps
+   * - Port registers from the mean, SS and FF (``make clock-check``)
+     - 15.5 ps, 9.9 ps
+     - 16.2 ps, 10.8 ps
+   * - Clock slew at TT, sign-off
+     - 53.2 ps
+     - 50.9 ps
+   * - Worst clock input at TT before the ECO (``make routed-clock-check``)
+     - 48.9 ps
+     - 64.5 ps, 13 inputs over 56 ps (fails)
+   * - Static IR drop, VDD and VSS
+     - 1.46%, 1.63%
+     - 1.46%, 1.63%
+   * - Power on the workload at TT
+     - 94.34 mW
+     - 93.78 mW
+   * - of it fakeram cells (typical view), clock network, combinational, sequential
+     - 57.85, 10.63, 11.27 mW, not read
+     - 57.85, 10.71, 10.23, 14.98 mW
+   * - Standard-cell area (sign-off)
+     - 8,131.37 um2
+     - 7,672.65 um2
+   * - Cells without fill, taps and macros included
+     - 65,467
+     - 58,434
+   * - Design area, macros included
+     - 14,237 um2
+     - 13,779 um2
+   * - Wire length (sign-off)
+     - 367,970 um
+     - 387,135 um
+   * - SLVT share (``make slvt-check``)
+     - 6.29% of 61,869 standard cells
+     - 7.16% of 54,836 standard cells
+   * - Two-instance views against flat timing, setup and hold, SS, TT, FF
+     - 8.0 and 8.3, 5.7 and 4.8, 4.2 and 3.5 ps
+     - 8.1 and 9.1, 5.9 and 5.8, 4.3 and 3.8 ps
+
+Power fell by 0.56 mW, 0.6%. The fakeram cells' share is the same typical view in both runs. Combinational power, where the hold buffers lie, fell by 1.04 mW, and the clock network rose by 0.08 mW with the ECO's two clock splits; no more saving than this is claimed. Run 18's sequential share was not read from its report.
+
+Our own checks
+~~~~~~~~~~~~~~
+
+- ``make scan-flush``: eight chains of 1,030 and 1,031 flops, 8,246 flops, flushed in simulation (``FLUSH PASS``).
+- ``make clock-check``: insertion 332.4 ps and skew 43.5 ps at SS, port registers within 16.2 ps of the mean at SS and 10.8 ps at FF, every clock input at TT within 50.9 ps (registers), 15.9 ps (macros), 20.2 ps (clock gates) and 50.7 ps (tree cells).
+- ``make routed-clock-check``, before the ECO: fails, with 12 register clock pins over 56 ps at TT (worst 64.5 ps at ``u_cal_table.macro_address[0][7]``) and one tree cell input at 58.1 ps (``clock_cut_67/A``); the ECO's clock pass moves all 13.
+- ``make hold-classes`` before the ECO, ``func`` at FF: 8 scan endpoints under 10 ps (1 under 0, worst -2.46 ps), 44 macro inputs (worst +6.04 ps), 5 functional (3 under 0, worst -9.53 ps), no chained or other input; the same as run 19.
+- ``make hold-buffers``: 1,960 hold buffers, 59 before 59 macro inputs and 108 before 108 scan inputs; both limits pass.
+- ``make scan-hold-causes``: 291 scan inputs fed from another leaf, 100 of them with one hold buffer each; 8 of the 11 scan inputs of the port class (a chain's first flop, or one fed through a cell that is not a scan flop) with one each.
+- ``make hold-drift``: as in run 19 (the same databases up to the ECO): the 5th percentile of the 4,535 endpoints under 20 ps at the tree moved by -2.40 ps to the routed database.
+- ``make two-instance``: all 149 chained nets pass at SS, TT and FF.
+- ``make xcheck``: ``XCHECK PASS``.
+- ``make slvt-check``, which is not part of ``make signoff`` and was run after it on this build: 7.16% of 54,836 standard cells (limit 25%).
+
+Worst paths
+~~~~~~~~~~~
+
+``make worst-paths`` on the final database; ``runs/22_worst_paths.txt`` holds the worst ``func`` setup path at SS and hold path at FF in full::
+
+   func SS, reset bound:  u_reset_sync_north/rst_sync_n$_DFF_PN0_/RESETN         1034.8  972.0   62.8 (MET)
+   func SS, setup:        u_cal_table.write_data[0][115]$_DFFE_PP_/D             1145.5 1124.8   20.7 (MET)
+   func SS, hold:         u_decompressor.capture_data[32]$_DFFE_PP_/SI            334.2  355.4   21.2 (MET)
+   shift SS, reset bound: u_reset_sync_north/rst_sync_n$_DFF_PN0_/RESETN         3133.0 3070.2   62.8 (MET)
+   shift SS, setup:       u_stream_in.skid_data[8]$_DFFE_PP_/D                   5242.6 3144.3 2098.3 (MET)
+   shift SS, hold:        u_decompressor.capture_data[32]$_DFFE_PP_/SI            334.2  355.4   21.2 (MET)
+   func FF, reset bound:  u_reset_sync_north/rst_sync_n$_DFF_PN0_/RESETN          930.6  782.9  147.7 (MET)
+   func FF, setup:        u_halo.in_data_q[0][32]$_DFF_P_/D                      1046.4  845.8  200.6 (MET)
+   func FF, hold:         u_lane[8].u_arith.product_s7[29]$_DFF_P_/SI             235.9  245.2    9.3 (MET)
+   shift FF, reset bound: u_reset_sync_north/rst_sync_n$_DFF_PN0_/RESETN         3028.8 2881.1  147.7 (MET)
+   shift FF, setup:       u_stream_in.skid_data[1]$_DFFE_PP_/D                   5157.1 2892.2 2264.9 (MET)
+   shift FF, hold:        u_lane[8].u_arith.product_s7[29]$_DFF_P_/SI             235.9  245.2    9.3 (MET)
+
+The worst ``func`` setup path at SS is the functional path of the ECO trial above (an ``AND3x4`` at 30 fF and the ECO's slew buffer ``load_slew7808``). The chained input ``slot_w_row[1]``, run 19's worst, is no longer among the worst. Sign-off's ``setup_slack_shift_SS_ns`` (62.8 ps) is the recovery check from ``rst_n``.
+
+Not run
+~~~~~~~
+
+- ``make slvt-check`` is not part of ``make signoff``; it was run by hand on this build.
+- A detailed routing of either probe below.
 
 Clock splits after global routing, not finished
 -----------------------------------------------

@@ -195,3 +195,30 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,775
      - 58,380
+   * - :doc:`22_release`
+     - run 20 at c4c7b19, stopped in the ECO (trunk rerouted by the first frames)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`22_release`
+     - run 21 at 42e8c8a, stopped in ``make handoff`` (input port buffer written as the port's driver)
+     - +20.58
+     - 0
+     - +9.32
+     - 0
+     - 0
+     -
+     -
+   * - :doc:`22_release`
+     - ``make signoff`` in one piece from a clean checkout at 16656dd, release 1.1: SIGNOFF PASS, ``--record`` and ``--release`` pass; ``make routed-clock-check`` fails
+     - +20.71
+     - 0
+     - +9.32
+     - 0
+     - 0
+     - 13,779
+     - 58,434
