@@ -36,7 +36,8 @@ final:
 # The ECO repairs the routed database in three passes, each into 6_1_fill.odb, from which the final
 # report makes 6_final.odb and its SPEF again. The clock pass moves slow clock loads, the timing
 # pass then repairs against the extracted tree, and the hold pass mends what the timing pass's
-# reroute left.
+# reroute left. Where it finds no miss, the hold pass chooses threshold-voltage swaps that recover
+# setup, and flow/vt_swaps.tcl makes them on the database, which keeps its wires and its SPEF.
 eco: $(RESULTS)/7_eco.done
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
@@ -45,7 +46,7 @@ ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 # the report that would extract the same database again is left out.
 ECO_REPORT = if [ -f $(RESULTS)/7_eco_changed ]; then $(ORFS) do-6_report; fi
 
-$(RESULTS)/7_eco.done: flow/eco.tcl
+$(RESULTS)/7_eco.done: flow/eco.tcl flow/vt_swaps.tcl
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_routed.odb
 	cp $(RESULTS)/6_final.spef $(RESULTS)/6_routed.spef
@@ -55,6 +56,8 @@ $(RESULTS)/7_eco.done: flow/eco.tcl
 	$(ECO_REPORT)
 	BMD_ECO_PASS=hold $(ECO_RUN) RUN_LOG_NAME_STEM=7_3_eco_hold
 	$(ECO_REPORT)
+	if [ -f $(RESULTS)/7_eco_vt_swaps.txt ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swaps.tcl RUN_LOG_NAME_STEM=7_4_vt_swaps; fi
 	$(ORFS) do-gds
 	touch $@
 

@@ -75,6 +75,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_global_route.tcl
 
 # repair_design on global-route parasitics stops with GRT-0229 (an edge's usage past 100 times its
 # capacity, at plain logic cells) in the incremental router, the same way in two runs of one

@@ -67,29 +67,9 @@ utl::info FLW 949 "[llength $unbuffered_inputs] input ports without a buffer of 
 # CLOCK SLEW
 # Sign-off holds register clock pins to 60 ps at TT. These slews come from the wires and read only
 # about 6% higher at SS, so any load of a clock net over 56 ps here is split off its net, leaf
-# buffers' inputs too, since a slow input makes that whole leaf late. The trunk nets are left alone,
-# since a split there would unbalance the branches.
-set clock_slew_limit 56
-set slow_clock_pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set rule [$net getNonDefaultRule]
-  set trunk [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} continue
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $clock_slew_limit} continue
-    if {$trunk} {
-      utl::warn FLW 941 [format "%s: clock slew %.1f ps on the trunk, left as it is." [get_full_name $pin] $slew]
-      continue
-    }
-    dict lappend slow_clock_pins [$net getName] $iterm
-  }
-}
-utl::info FLW 940 [format "%d clock nets with loads over %d ps, %d loads." [dict size $slow_clock_pins] \
-  $clock_slew_limit [tcl::mathop::+ 0 {*}[lmap pins [dict values $slow_clock_pins] {llength $pins}]]]
+# buffers' inputs too, since a slow input makes that whole leaf late.
+source [file join [file dirname [info script]] clock_split.tcl]
+set slow_clock_pins [slow_clock_loads 56]
 
 # PASSES
 # The clock pass moves slow clock loads only, and is routed and extracted before the timing pass,
@@ -118,6 +98,88 @@ if {$pass eq "clock"} {
 # NOTHING TO FIX
 # The database then stays as 6_final.odb, and no 7_eco_changed tells the Makefile to extract it again.
 file delete $::env(RESULTS_DIR)/7_eco_changed
+
+# SETUP RECOVERY BY THRESHOLD VOLTAGE
+# The timing pass repairs setup to 30 ps on wires that it has not routed yet, and their routed wires
+# take back part of it: 30.05 ps before its reroute and 20.71 ps after in run 22, 30.16 and 21.13 in
+# run 23 with the placement estimate above. The loss lies in one routed net: a slew buffer's net of
+# 73 loads in a box of 9 by 7 um, with 41.4 ps of wire delay to its farthest load. So when the hold
+# pass finds no miss but setup under the timing pass's margin, it repairs setup to that margin on
+# the extracted wires by changes of threshold voltage alone. The R, L and SL flavours of a kit cell
+# have the same pins and obstructions in the kit's LEF but for the threshold layer, so every wire
+# stays as it is and the SPEF of this database stays valid: nothing is routed or extracted again.
+# The resizer's own swaps take out the wires of every net on a swapped cell (24 nets of 11 cells in
+# run 23, found open by sign-off's routing check), since its incremental global routing follows
+# them. So the swaps are only chosen here, and written to 7_eco_vt_swaps.txt for vt_swaps.tcl, which
+# makes them on the database in a session without the resizer. Swaps that take hold below zero are
+# not kept.
+set vt_swaps_file $::env(RESULTS_DIR)/7_eco_vt_swaps.txt
+file delete $vt_swaps_file
+set vt_setup_margin 30
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+if {$pass eq "hold" && !$needed && $setup_slack < $vt_setup_margin} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  # The global router follows every swap: it stopped with signal 11 in addDirtyNet without this.
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  # The kit's hold buffer HB4xp67 shares its footprint with BUFx4, whose pins differ, and the resizer
+  # took one for the other as a change of threshold voltage: the hold buffers are left alone.
+  set hold_buffers [lmap inst [$block getInsts] {
+    if {![string match "HB*" [[$inst getMaster] getName]]} continue
+    get_cells [$inst getName]
+  }]
+  if {[llength $hold_buffers]} {
+    set_dont_touch $hold_buffers
+  }
+  repair_timing -setup -setup_margin $vt_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp -verbose
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    utl::error FLW 962 "The threshold-voltage repair added or removed cells."
+  }
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      utl::error FLW 962 "$name: a new cell in the threshold-voltage repair."
+    }
+    set old [dict get $masters $name]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new} continue
+    if {[vt_base $old] ne [vt_base $new]} {
+      utl::warn FLW 963 "$name: $old became $new, not a change of threshold voltage; not kept."
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      continue
+    }
+    lappend swaps [list $name $old $new]
+  }
+  set vt_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set vt_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$vt_hold < 0} {
+    utl::warn FLW 964 [format "Threshold-voltage repair not kept: hold %.2f ps with its %d swaps (setup %.2f ps)." \
+      $vt_hold [llength $swaps] $vt_setup]
+    exit
+  }
+  utl::info FLW 961 [format "%d cells to change threshold voltage: setup %.2f to %.2f ps, hold %.2f to %.2f ps." \
+    [llength $swaps] $setup_slack $vt_setup $hold_slack $vt_hold]
+  if {[llength $swaps]} {
+    set file [open $vt_swaps_file w]
+    foreach swap $swaps {
+      puts $file [join $swap " "]
+    }
+    close $file
+  }
+  exit
+}
+
 if {!$needed} {
   utl::info FLW 932 "Nothing to repair in the $pass pass, the routed database is kept as it is."
   exit
@@ -151,40 +213,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # CLOCK SPLITS
-# The slow loads of a net move to a copy of its driving buffer among them, driven from that
-# buffer's own input net, so that they keep their depth in the tree.
-set split_index 0
-dict for {name pins} $slow_clock_pins {
-  set net [$block findNet $name]
-  set driver ""
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver [$pin getInst]
-    }
-  }
-  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
-    utl::warn FLW 942 "$name: no buffer drives it, its slow clock pins are left as they are."
-    continue
-  }
-  set xs [lmap pin $pins {expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}}]
-  set ys [lmap pin $pins {expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}}]
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  set master [$driver getMaster]
-  set buffer [odb::dbInst_create $block $master clock_split_$split_index]
-  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  set split_net [odb::dbNet_create $block clock_split_net_$split_index]
-  $split_net setSigType CLOCK
-  [$buffer findITerm Y] connect $split_net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $split_net
-  }
-  utl::info FLW 943 "$name: [llength $pins] clock pins onto [$buffer getName]."
-  incr split_index
-}
+split_clock_loads $slow_clock_pins clock_split
 
 set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set core [$block getCoreArea]
@@ -226,13 +255,31 @@ foreach bterm $unbuffered_inputs {
   incr index
 }
 
+# ESTIMATED WIRES FOR NEW NETS
+# The placement estimate is made once the edits above are done, and the SPEF is read over it again,
+# so that the resizer estimates every net that it makes or changes from its Steiner tree, while
+# every other net keeps its extracted parasitics (both read -1.51 ps of setup and -9.53 ps of hold
+# on run 22's routed database, where the estimate alone read -31.06 and -30.98). Without it, repair
+# counted no wire on the nets it made. It did not keep the setup that the repair reached, though
+# (run 23: 30.16 ps before the reroute and 21.13 after, against 30.05 and 20.71 in run 22), and the
+# hold pass recovers it (SETUP RECOVERY BY THRESHOLD VOLTAGE). Made before the edits, the estimate
+# stopped repair with EST-0104, since the edits leave nets to estimate again.
+if {$pass ne "clock"} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+
 # Slews over the Liberty limit come first, since the extracted wires of a few long nets exceed
 # what the global router's estimate gave.
 if {$pass eq "timing" || ($pass eq "hold" && ($slew_misses || $capacitance_misses))} {
   repair_design -slew_margin $slew_margin -verbose
 }
+# Buffer removal is left out: it merges two routed nets, which the incremental global router cannot
+# do on this database (GRT-0703 on the first removal, with the estimate above in place).
 if {$pass ne "clock"} {
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal -verbose
 }
 utl::info FLW 934 [format "After repair, before rerouting: setup %.2f ps, hold %.2f ps." \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
