@@ -222,3 +222,21 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,779
      - 58,434
+   * - :doc:`24_release`
+     - run 23: the flow of 83f016c from global routing on run 22's tree, its ECO made in steps; sign-off's timing, routing, DRC, power and IR checks pass
+     - +30.22
+     - 0
+     - +9.03
+     - 0
+     - 0
+     - 13,780
+     - 58,426
+   * - :doc:`24_release`
+     - ``make signoff`` in one piece from a clean checkout at 83f016c, release 1.1: SIGNOFF PASS and every own check passes, ``--record`` and ``--release`` pass
+     - +30.22
+     - 0
+     - +9.03
+     - 0
+     - 0
+     - 13,780
+     - 58,426
