@@ -233,3 +233,24 @@ signoff:
 	signoff run signoff/jabugo_bmd.toml --out build/signoff/jabugo_bmd -j 8 || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
+
+# RELEASE 1.2 ECO
+# Release 1.2 is release 1.1 with eco/blank.patch applied to a copy of its sources under build/eco/src.
+ECO_SRC := build/eco/src
+ECO_PATCH ?= eco/blank.patch
+.PHONY: eco-copy
+
+eco-copy:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tests/cases tests/gen_cases.py $(ECO_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 eco/copy_paths.py $(ECO_SRC)/design.json $(ECO_SRC)
+
+# The copy is synthesized with the release's settings, as flow variant blank. Its netlist is the
+# ECO sign-off's files.synth.
+.PHONY: eco-synth
+eco-synth: eco-copy
+	$(MAKE) synth FLOW_VARIANT=blank VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"

@@ -36,7 +36,7 @@ reason = "the reset pin is asynchronous and reaches only the two-flop synchroniz
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched again after the clock tree"
 
 # POWER
 [power]
