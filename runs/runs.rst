@@ -240,3 +240,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,780
      - 58,426
+   * - :doc:`25_rebuild`
+     - ``make handoff`` and sign-off of release 1.1 on a new machine from e031ec0: SIGNOFF PASS, record within its bounds of run 24
+     - +30.22
+     - 0
+     - +9.03
+     - 0
+     - 0
+     - 13,780
+     - 58,426
