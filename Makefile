@@ -147,6 +147,7 @@ function:
 test: model-test cases-check xcheck
 	$(MAKE) -j2 function check-floorplan
 	$(MAKE) early
+	$(MAKE) eco-function
 
 # SIGN-OFF SCRIPTS
 .PHONY: scan-flush clock-check routed-clock-check hold-classes hold-buffers scan-hold-causes hold-drift worst-paths \
@@ -254,3 +255,8 @@ eco-copy:
 .PHONY: eco-synth
 eco-synth: eco-copy
 	$(MAKE) synth FLOW_VARIANT=blank VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+
+# The ECO's configuration on the patched copy, so that a change that breaks the patch fails CI
+.PHONY: eco-function
+eco-function: eco-copy
+	signoff run signoff/jabugo_bmd_blank.toml --only lock,design,bench --out build/signoff/eco-function -j $(NUM_CORES)
