@@ -109,7 +109,7 @@ Scan
 - The four reset synchronizer flops (two at the south, two at the dose port) are not on the chains. ``rst_n`` must be held high during shift and capture.
 - The order of the flops on a chain follows the clock tree (specification, section Scan) and may change with any rebuild of the layout. Pattern generation must read it from the hand-off netlist, not from an earlier release.
 
-Each instance has 8,246 scan flops in eight chains, chains 0 and 4 of 1,030 flops and the other six of 1,031 (runs 18 and 19, ``make scan-flush``). A chain of 1,030 returns a flushed value as it went in, and a chain of 1,031 inverted.
+In release 1.1 each instance has 8,246 scan flops in eight chains, chains 0 and 4 of 1,030 flops and the other six of 1,031 (``make scan-flush`` in runs 18 and 19, and 8,246 flops in chains of 1,030 and 1,031 in run 24). A chain of 1,030 returns a flushed value as it went in, and a chain of 1,031 inverted. Release 1.2 adds one flop to chain 0 and one to chain 4, so every chain holds 1,031 flops (8,248 in all) and returns a flushed value inverted. ``make scan-flush`` on the release 1.2 run's netlist counts them.
 
 Power and layers
 ================
@@ -255,3 +255,48 @@ We time them in OpenSTA with recovery and removal checks and clock-gating checks
      - +9.720
 
 The ``shift`` setup figures here are the reset bound's. TT was not timed with the plain files.
+
+Release 1.2
+===========
+
+Release 1.2 adds ``BLANK`` at register address 7 (interface specification, sections Registers and Slot chain and passes). A pass that starts while ``BLANK`` is 1 sends its 16 dose words with ``dose_valid`` and ``dose_first`` as usual, but every word is zero, so the chip can blank all 256 beamlets of an instance for a pass while the strobe chain and the drivers' word framing run on. ``BLANK`` sets no flag, and ``UNDERRUN`` is set as before.
+
+Streams of the two releases meet the two blocks as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stream and block
+     - Outcome
+   * - 1.1 stream, 1.2 block
+     - An error-free 1.1 stream never writes address 7, so it behaves exactly as on a 1.1 block. A 1.1 stream that writes address 7, which is an error on 1.1, sets ``BLANK`` from bit 0 instead of ``STREAM_ERROR``.
+   * - 1.2 stream, 1.1 block
+     - The write to address 7 is dropped and sets ``STREAM_ERROR``. Passes send their normal doses, so the beamlets are exposed where the stream meant to blank them.
+
+Since only a 1.1 block sets ``STREAM_ERROR`` on a write to address 7, a controller that relies on blanking can read ``status_flags`` after its first ``BLANK`` write to find an instance of the older release.
+
+For the chip's layout nothing changes. Release 1.2 has the ports, pins, macros, clock gates and constraints of release 1.1, and its LEF abstract and pin order must equal release 1.1's, so the chip's floorplan takes it without change. The GDS, Liberty views, netlist, SPEF and SDC are rebuilt from the ECO'd database, so the chip must take all of them from release 1.2, and pattern generation must read the scan order from its netlist. The scan chains are eight chains of 1,031 flops (section Scan).
+
+Known weaknesses
+================
+
+These are written for release 1.1, with run 24's figures. Release 1.2 is built on its database.
+
+- The fakerams have a typical view only. Every timing figure at a macro pin, the Liberty views' arcs through the macros, and the macros' share of power are estimates that rest on it, with the 10% derate that the constraints put on those cells.
+- Sign-off's equivalence of the RTL and the netlist is no full proof. 4 of 31,979 compare points (the slot row registers) rest on 20,000 random cycles, the comparison holds ``scan_en`` at 0, and the ``scan_out`` ports are not compared. The scan chains are checked by ``make scan-flush`` instead.
+- The three SPEF files of the hand-off are one extraction, since the kit has one set of extraction rules.
+- Two testbench checks hold the RTL to its own cycle timing where the interface leaves it open, so a design change there can fail them without breaking the interface. The ``arith`` run expects a row that follows a long last beat to have its first payload beats taken with no stall but the one for its header's decision, and the ``halo`` run expects a west frame to be written in the two cycles after it is buffered while the decompressor writes its slot. They catch the two mutants that had survived every draw of the default seed (``place_valid_next`` stuck at 1, ``rx_wrote_odd`` stuck at 0).
+- The four-state reset simulation (``make xcheck``) passes on a copy of the RTL without the reset term in any clock gate's enable, since the gate model's latch starts unknown and Icarus counts the clock's rise to X as an edge. No check fails without that term in the lane, decompressor or calibration gates (DR-4).
+- The views' clock tree arcs and the ``rst_n`` setup arc carry no derates.
+- Setup keeps 30.2 ps and hold 9.0 ps at sign-off (run 24). Flat timing of two abutted instances reads hold 4 to 6 ps worse than the block alone, and the two-instance check times only the chained nets, so hold inside a block in flat timing of the pair was not compared.
+- The SLVT clock network and its extra buffers cost 2.9 mW over run 13's tree.
+- ``make signoff`` stops at the first failing stage of ``make handoff``, and a build whose figures move by more than 2% fails sign-off's record check until ``runs/signoff.csv`` is written again, so a clean run passes only on a build that reproduces the recorded one.
+- Each call of the detailed router in the ECO does pin access for the whole block and sweeps every tile in its first two passes, whatever it routes. In run 24, 16.7 of the ECO's 26.3 minutes went to routing 122 wires. A routed database with a clock input still over 56 ps at TT would bring back the clock pass and its own routing call (15.4 minutes in run 22), and the ECO would then take over 30 minutes.
+- The ECO's timing pass repairs setup to 30 ps, and the routed wires of the nets it makes take part of it back, 30.16 to 21.13 ps in run 24 (30.05 to 20.71 in run 22, without the placement estimate for those nets, which gained nothing measurable and stays). The hold pass recovers it by threshold-voltage swaps alone (11 cells to SL, +30.2 ps at sign-off in run 24). A shortfall that swaps cannot make up, or a miss that sends the hold pass to repair and reroute, would leave the setup that the reroute left. The resizer chooses the swaps in a session where its own incremental routing has taken out the swapped cells' wires, so the choice rests on the parasitics read before. The flow read 30.21 ps after the swaps and sign-off's own extraction 30.2 ps. The ECO's repair removes no buffer, since merging two routed nets stops the incremental global router (GRT-0703).
+- After the clock splits, the global router's parasitics still read 34 loads of 4 clock nets over 50 ps at SS, and read the widened upper nets at the minimum width. Only the routed check holds them (run 24: 44.4 ps at register clock pins and 50.9 ps at a tree cell input at TT). The widened nets and six clock buffers added 0.06 mW of clock power, and detailed routing took 34.2 minutes against run 22's 29.6, with CI beside it for 9 minutes.
+- The flops of a leaf are chained from the latest clock to the earliest, not by location, and the block's wire is 5.2% longer than in release 1.0 (387,210 against 367,970 um in run 24). A probe that chains each leaf by nearest flop cut global routing's wire by 4.3% (459,996 against 480,692 um), with 109 more hold buffers at the tree on four threads against eight. Its routing was not run (run 22's record).
+- The ECO frames the trunk's kept wires so that changed nets keep the kit's spacing for the trunk's width. The frames are cut where an existing shape comes nearer than the minimum spacing, so a new wire could still meet the trunk in such a gap, which only sign-off's ``routing`` check would find.
+- The scan-input breakdown (``scripts/scan_hold_causes.tcl``) subtracts a hold chain's delay but does not add back the direct wire, so its slack without buffers reads up to a few ps low. The session preamble of the FF timing scripts (``hold_classes.tcl``, ``hold_endpoints.tcl``, ``scan_hold_causes.tcl``, ``worst_paths.tcl``) is repeated in each, and ``hold_endpoints.tcl`` repeats ``hold_classes.tcl``'s classes. ``flow/eco.tcl`` places the buffers of unbuffered input and output ports with two copies of the same seven lines.
+- OpenSTA's ``write_sdc`` wrote the derate lines of the two fakeram cells in a different order in runs 17 and 18, so the SS plain SDC files are not the same byte for byte from run to run, though their constraints are.
+- The fakeram cells in the GDS are empty, as in the kit. No chip-level router has read the abstract.

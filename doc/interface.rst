@@ -239,13 +239,20 @@ Registers are written by register packets and cannot be read back. The status fl
      - 5:0
      - 0
      - Writing 1 to a bit clears that status flag.
-   * - 7 to 15
+   * - 7
+     - ``BLANK``
+     - 0
+     - 0
+     - 1: every dose word of a pass that starts is zero (see Slot chain and passes). Bits 7:1 are written as zero and ignored.
+   * - 8 to 15
      - reserved
      -
      -
      - See Register writes.
 
-A register write takes effect when the parser reaches it, in stream order with the other packets. A strobe samples ``RUN``, both halo enables, ``WINDOW_BASE[p]`` and ``WINDOW_STEP`` once, so a write never changes a pass that has started.
+A register write takes effect when the parser reaches it, in stream order with the other packets. A strobe samples ``RUN``, both halo enables, ``BLANK``, ``WINDOW_BASE[p]`` and ``WINDOW_STEP`` once, so a write never changes a pass that has started.
+
+``BLANK`` is new in release 1.2. Release 1.1 has no register at address 7, so a write there does nothing and sets ``STREAM_ERROR``, as at addresses 8 to 15, and its passes send their doses as usual.
 
 Status flags
 ============
@@ -297,6 +304,8 @@ For pass cycle c (0 to 15) the window word is W = ``WINDOW_BASE[p]`` + c × ``WI
 Dose words of a pass started by the strobe in cycle t leave in cycles t+13 to t+28, one per pass cycle, with ``dose_valid`` = 1, and ``dose_first`` = 1 in cycle t+13 only. The calibration entry of pass cycle c is read at the edge that ends cycle t+2+c, so the calibration read to dose word latency is 10 cycles (the dose port register is loaded at the edge that ends cycle t+12+c). The latency is the same in every instance and never stalls.
 
 If either slot of the pair does not count as complete when the strobe starts the pass, every dose word of the pass is zero and ``UNDERRUN`` is set.
+
+If ``BLANK`` is 1 when the strobe starts the pass, the pass runs as any other. It reads its pair and its calibration entries and sends its 16 dose words with ``dose_valid`` and ``dose_first`` in the cycles above, but every dose word is zero. ``BLANK`` sets no flag. ``UNDERRUN`` is set when the pair is incomplete, and ``WINDOW_CLAMP`` when a window word exceeds 254, as in a pass with ``BLANK`` at 0.
 
 Dose arithmetic
 ===============

@@ -4,7 +4,7 @@ jabugo-bmd specification
 
 ``jabugo_bmd`` is one column-group slice of the blanker data chip. It decodes a run-length-coded bitmap from a 64-bit stream into four rows of 4-bit gray pixels, resamples them at each beamlet's calibrated position and sends one 64-bit word of sixteen doses per cycle north to the blanker drivers. One instance serves 256 beamlets. Sixteen identical instances sit side by side with a 10 um channel between them, so the long west and east edges carry the halo words that each row needs from its neighbours and the slot strobe that keeps the array in step.
 
-Ports, packets, registers and the dose arithmetic are given in the interface specification, and the findings DR-1 to DR-13 cited below are those of the jabugo-bmd design review.
+Ports, packets, registers and the dose arithmetic are given in the interface specification, and the findings DR-1 to DR-23 cited below are those of the jabugo-bmd design review.
 
 Design choices
 ==============
@@ -33,7 +33,7 @@ One module per file. The lane count is the parameter ``LANES``, fixed at 16 (see
    * - ``bmd_parser``
      - Splits the stream into null, run-coded row, literal row, calibration and register packets, checks their lengths, and drops beats after reset up to the first ``s_axis_tlast``.
    * - ``bmd_regs``
-     - ``CONTROL``, ``WINDOW_BASE[0..3]``, ``WINDOW_STEP``, ``STATUS`` and the status pins.
+     - ``CONTROL``, ``WINDOW_BASE[0..3]``, ``WINDOW_STEP``, ``STATUS``, ``BLANK`` (release 1.2) and the status pins.
    * - ``bmd_decompressor``
      - Expands 8-bit run codes, or passes literal beats, into 64-bit words of 16 pixels, at most one word a cycle.
    * - ``bmd_row_window``
@@ -92,7 +92,7 @@ Each macro does one access a cycle, with address, data and enables registered at
 Pass pipeline
 =============
 
-A strobe in cycle t is taken into the west chain registers at the end of cycle t. In cycle t+1 the sequencer samples ``RUN``, the halo enables, ``WINDOW_BASE[p]`` and ``WINDOW_STEP``, takes each slot's complete bit, registered with the check of its own row, and issues pass cycle 0. The bits are applied to the zero pipeline in cycle t+2, so the dose timing is unchanged. Pass cycle c is issued in cycle t+1+c with calibration address 16p + c and window word W = ``WINDOW_BASE[p]`` + c × ``WINDOW_STEP``, computed without wrap and clamped at 254. The issue loads the macro pin registers.
+A strobe in cycle t is taken into the west chain registers at the end of cycle t. In cycle t+1 the sequencer samples ``RUN``, the halo enables, ``BLANK``, ``WINDOW_BASE[p]`` and ``WINDOW_STEP``, takes each slot's complete bit, registered with the check of its own row, and issues pass cycle 0. The bits are applied to the zero pipeline in cycle t+2, so the dose timing is unchanged. Pass cycle c is issued in cycle t+1+c with calibration address 16p + c and window word W = ``WINDOW_BASE[p]`` + c × ``WINDOW_STEP``, computed without wrap and clamped at 254. The issue loads the macro pin registers.
 
 A control pipeline of valid, first and zero bits runs beside the data, so the latency is fixed and nothing stalls between the strobe and the last dose word. Stage k below is loaded at the edge that ends cycle t+2+c+k.
 
@@ -378,7 +378,7 @@ The block has seven clock gates, each a ``bmd_clock_gate`` with ``scan_en`` as i
      - Calibration write register
      - A calibration beat taken or a write waiting, or reset
    * - Register set
-     - ``CONTROL``, ``WINDOW_*``, ``STATUS``
+     - ``CONTROL``, ``WINDOW_*``, ``STATUS``, ``BLANK``
      - A register write or any event that sets a ``STATUS`` bit, or reset
 
 Every enable includes the synchronized reset, because the reset is synchronous and a closed gate would keep its flops from it. Without that term ``RUN`` and ``STATUS`` stay X after power-up and ``RUN`` stays 1 after a reset in mid-traffic (DR-4).
@@ -633,3 +633,56 @@ The sustained workload of the testbench measures the figures below. Sign-off hol
      - 3
 
 The testbench takes the calibration read of pass cycle 0 to be at the edge that ends cycle t+2, so it finds the calibration read to dose word latency as the strobe to first dose word latency less 3.
+
+Release 1.2
+===========
+
+Release 1.2 adds pass blanking to release 1.1. The chip can then blank all 256 beamlets of an instance for a pass while the strobe chain and the drivers' word framing run on. Release 1.1 can only stop passes (``RUN`` at 0, which sends no words) or write zero gains into 64 calibration entries, which ``RUN`` at 1 refuses.
+
+The change is made as a functional ECO on release 1.1's routed database (section Release 1.2 ECO). The RTL, testbench, cases, constraints and flow scripts of release 1.1 stay as they are, so that ``make`` still rebuilds the start database, and the lock holds ``rtl/`` beside the testbench.
+
+Pass blanking
+-------------
+
+Register address 7 becomes ``BLANK``, bit 0, reset 0. Bits 7:1 are written as zero and ignored, and addresses 8 to 15 stay reserved and set ``STREAM_ERROR``. The interface specification, sections Registers and Slot chain and passes, gives what is seen at the ports.
+
+- A strobe samples ``BLANK`` with ``RUN`` and the halo enables, once, in the cycle in which it starts a pass. A write never changes a pass that has started.
+- A pass that starts with ``BLANK`` at 1 runs as any pass does. It reads its pair and its calibration entries and sends 16 dose words with ``dose_valid`` and ``dose_first`` as usual, but every word is zero.
+- ``BLANK`` sets no flag. ``UNDERRUN`` is set as before when the pair is incomplete.
+
+The logic is two flops and a few gates.
+
+- ``bmd_parser`` takes a register write for addresses 0 to 7 (``header_address[3]`` at 0) and sets ``STREAM_ERROR`` for 8 to 15. Both decodes are simpler than release 1.1's ``< 7``, which matters because they sit beside the worst ``func`` setup path (``u_parser.row_number[1]`` to the register clock gate's enable, +30.2 ps in run 24).
+- ``bmd_regs`` holds ``BLANK`` in one flop on the register set's gated clock. That gate's enable already takes every register write and the synchronized reset.
+- ``bmd_slot_chain`` loads ``BLANK`` into ``blank_q`` at ``start``, as it loads ``halo_w_q``. The flop is ORed with ``!pair_ready`` wherever the pass's zero decision is made (``zero_q``, the stage-1 entry of ``zero_pipe`` and ``pass_zero``), and it does not enter ``underrun_event``.
+
+No port, macro, clock gate or constraint changes.
+
+We give ``BLANK`` a new address rather than a spare ``CONTROL`` bit (DR-23). Release 1.1 ignores ``CONTROL`` bits 7:3 (its model keeps ``data & 7``). A 1.1 stream that writes ``CONTROL`` = 0x0F to mean all on runs normal passes on 1.1, but with ``BLANK`` in bit 3 every pass on 1.2 would send 16 zero words with ``dose_valid`` set and no flag, so nothing would be exposed and nothing would report it. An error-free 1.1 stream never writes address 7, so it behaves on 1.2 as on 1.1, and a 1.2 stream sent to a 1.1 block sets ``STREAM_ERROR``. The locked testbench writes the reserved address 9 and never 7.
+
+Release 1.2 ECO
+===============
+
+The ECO is a script on release 1.1's final database as ``make`` rebuilds it. ``eco/`` holds it and a patch of the RTL, model, testbench and cases.
+
+1. ``make`` applies the patch to a copy of the sources under ``build/``. Release 1.1's own sources are not touched.
+2. The copy is synthesized with the release's synthesis settings. That netlist is ``files.synth`` of the ECO's sign-off.
+3. The changed cones, found by register name in that netlist, are built into release 1.1's final database. New gates go in ahead of existing inputs where that serves, to keep removals few. A start cell that the patch leaves without loads is removed and listed by name.
+4. The two new registers are ``SDFH`` scan flops, ``u_regs.blank`` and ``u_slot_chain.blank_q``. They and their gates are placed in free sites near their loads, with every existing cell locked.
+5. Each new flop hangs on the clock leaf of a neighbouring register of its own clock. ``u_regs.blank`` takes a leaf of the register set's gated clock and ``u_slot_chain.blank_q`` a leaf of the ungated clock.
+6. Release 1.1 has 8,246 scan flops, chains 0 and 4 of 1,030 and the others of 1,031 (run 24, ``make scan-flush``). One new flop goes into chain 0 and the other into chain 4, so all eight chains hold 1,031 (DR-20). Each goes after a flop of that chain whose clock arrives no earlier than its own, and hold is repaired on its scan input.
+7. Hold and slew are repaired on the new nets only.
+8. The new and changed nets are routed, and the wires of every other net are kept, with the trunk framed as in release 1.1's ECO (section Clock tree).
+9. On the extracted database, setup is recovered by threshold-voltage swaps that touch no wire, as in release 1.1's ECO (section Hold repair). Run 24's reroute of 122 nets cost 9.0 ps (30.16 to 21.13 ps), and run 24's +30.2 ps leaves 2.2 ps over the +28.0 ps target (DR-22).
+10. Fill is restored and the GDS written. Liberty, netlist, SPEF, SDC and GDS are rebuilt, and the LEF abstract must equal release 1.1's, so the chip's floorplan takes release 1.2 without change.
+
+The ECO stage must finish within 30 minutes on eight threads.
+
+The ECO's sign-off configuration is ``signoff/jabugo_bmd_blank.toml``, named ``jabugo_bmd-blank``. It includes the same locked limits as release 1.1 and has a ``[frozen]`` table, whose start is release 1.1's final database and which keeps ports, pins, pin order, outline, placement and the clock tree. Its exceptions are exactly the new clock sinks and the removed start cells, by name, each with its reason. Fill is not compared by that check, so it is not listed (DR-21). Its own goals are that no start cell moves, that the cells added and removed and the nets rerouted stay within the bounds below, and release 1.1's power and standard-cell area bounds.
+
+Release 1.2 is signed off when the ECO's configuration gives SIGNOFF PASS and every one of our own checks passes, with setup at SS not below +28.0 ps and hold at FF at least 0, and when release 1.1's own sign-off still passes on the start database.
+
+ECO bounds
+----------
+
+The bounds on cells added and removed and on nets rerouted are set from the ECO's derived netlist change, which release 1.2 has not reached yet.
