@@ -260,3 +260,13 @@ eco-synth: eco-copy
 .PHONY: eco-function
 eco-function: eco-copy
 	signoff run signoff/jabugo_bmd_blank.toml --only lock,design,bench --out build/signoff/eco-function -j $(NUM_CORES)
+
+# The netlist change, derived by function: the copy's changed registers and their cones back to nets
+# of release 1.1's final netlist (eco/derive_change.py). No tool computes it.
+ECO_WORK := $(CURDIR)/build/eco/work
+.PHONY: eco-change
+eco-change: eco-synth eco
+	mkdir -p $(ECO_WORK)
+	BMD_ODB=$(RESULTS)/6_final.odb BMD_NETLIST=$(ECO_WORK)/start.v $(OPENROAD) scripts/write_netlist.tcl
+	FLOW_HOME=$(FLOW_HOME) python3 eco/derive_change.py $(FLOW_WORK)/results/asap7/jabugo_bmd/blank/1_2_yosys.v \
+	  $(ECO_WORK)/start.v $(ECO_WORK)/change.txt

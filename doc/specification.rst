@@ -670,7 +670,7 @@ The ECO is a script on release 1.1's final database as ``make`` rebuilds it. ``e
 3. The changed cones, found by register name in that netlist, are built into release 1.1's final database. New gates go in ahead of existing inputs where that serves, to keep removals few. A start cell that the patch leaves without loads is removed and listed by name.
 4. The two new registers are ``SDFH`` scan flops, ``u_regs.blank`` and ``u_slot_chain.blank_q``. They and their gates are placed in free sites near their loads, with every existing cell locked.
 5. Each new flop hangs on the clock leaf of a neighbouring register of its own clock. ``u_regs.blank`` takes a leaf of the register set's gated clock and ``u_slot_chain.blank_q`` a leaf of the ungated clock.
-6. Release 1.1 has 8,246 scan flops, chains 0 and 4 of 1,030 and the others of 1,031 (run 24, ``make scan-flush``). One new flop goes into chain 0 and the other into chain 4, so all eight chains hold 1,031 (DR-20). Each goes after a flop of that chain whose clock arrives no earlier than its own, and hold is repaired on its scan input.
+6. Release 1.1 has 8,246 scan flops, chains 0 and 4 of 1,030 and the others of 1,031 (``make scan-flush`` in runs 18 and 19, and 8,246 flops in chains of 1,030 and 1,031 in run 24). One new flop goes into chain 0 and the other into chain 4, so all eight chains hold 1,031 (DR-20). Each goes after a flop of that chain whose clock arrives no earlier than its own, and hold is repaired on its scan input.
 7. Hold and slew are repaired on the new nets only.
 8. The new and changed nets are routed, and the wires of every other net are kept, with the trunk framed as in release 1.1's ECO (section Clock tree).
 9. On the extracted database, setup is recovered by threshold-voltage swaps that touch no wire, as in release 1.1's ECO (section Hold repair). Run 24's reroute of 122 nets cost 9.0 ps (30.16 to 21.13 ps), and run 24's +30.2 ps leaves 2.2 ps over the +28.0 ps target (DR-22).

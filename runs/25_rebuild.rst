@@ -23,6 +23,14 @@ Release 1.2 so far
 
 ``eco/blank.patch`` holds the RTL change for ``BLANK`` (parser, register set, slot chain and top). ``make eco-copy`` applies it to a copy under ``build/eco/src`` and ``make eco-synth`` synthesizes the copy with the release's settings as flow variant ``blank``, in 1.5 minutes. On the copy, ``signoff run signoff/jabugo_bmd_blank.toml --only design,bench`` passes with the twelve locked testbench runs (15 of 15 items, 18 s). The patched testbench run ``blank``, the model and the cases are not in the patch yet.
 
-The copy's netlist holds 8,248 flops against 8,246 and 45,448 logic gates against 45,529. Before ABC the two netlists differ by only a few generic cells (62,816 against 62,819 cells: two flops, AND -2, MUX +3, NOT +1, OR -1, from a dump of the netlist at that point in a scratch synthesis). After ABC, 29,414 of release 1.1's mapped gates have no structural match in the copy, found by a signature of each gate over its inputs back to registers and ports. ABC maps the flat module in one run for delay, so a change of a few cells moves the mapping of most of the block. The ECO can then not cut its cones at matching nets of the mapped netlists, and a cone that the patch did not touch may stay undecided in ``equiv``. Two ways remain open: matching cut points by function (random simulation of both netlists from equal register values, then the sign-off proof) against the final database's own netlist, or a copy synthesis that keeps release 1.1's mapping of unchanged logic. Neither was tried in this run.
+The copy's netlist holds 8,248 flops against 8,246 and 45,448 logic gates against 45,529. Before ABC the two netlists differ by only a few generic cells (62,816 against 62,819 cells: two flops, AND -2, MUX +3, NOT +1, OR -1, from a dump of the netlist at that point in a scratch synthesis). After ABC, 29,414 of release 1.1's mapped gates have no structural match in the copy, found by a signature of each gate over its inputs back to registers and ports. ABC maps the flat module in one run for delay, so a change of a few cells moves the mapping of most of the block, and the change can not be found by structure.
 
-Not done: the ECO script, its database and GDS, the ``[frozen]`` table and the ECO goals, the views from the ECO'd database, our own checks on it, and the release run. ``signoff/pending`` lists them.
+``make eco-change`` therefore derives it by function (``eco/derive_change.py``). It writes release 1.1's final netlist from the rebuilt database and simulates both netlists with the cells' Liberty functions over 262,144 random states of equal registers, ports and macro outputs. Endpoints whose values differ are the changed registers, and each one's cone is copied from the copy's netlist back to nets whose values equal a net of the final netlist. On run 25 it took 14 s and found::
+
+   derive_change: 6 endpoints changed or new, 22 cells, 37 cut points
+
+The six are the two new flops (``u_regs.blank``, ``u_slot_chain.blank_q``), ``u_regs.status[1]`` (``STREAM_ERROR`` at address 7), ``u_slot_chain.zero_q`` and ``zero_pipe[1:0]``. The register clock gate's enable does not change, since a write to address 7 enabled it through ``STREAM_ERROR`` before and through the write now. With 256 states the status flop was missed, and with 16,384 it was found, so a match rests on the sign-off proofs (``equiv``, ``rtl``), which were not run. The script stops on an undriven net in either netlist, and did so on a final netlist with one flop deleted. Whether ``equiv`` decides the cones that ABC mapped differently was not tried.
+
+CI (``.ci/run`` from a fresh clone at be14c6b, empty HOME) passed in 8.5 minutes, the ECO configuration's lock, design and bench on the patched copy included.
+
+Not done: the ECO script that builds the derived change into the database, its database and GDS, the ``[frozen]`` table and the ECO goals, the views from the ECO'd database, our own checks on it, and the release run. ``signoff/pending`` lists them.
