@@ -21,7 +21,7 @@ Our own checks (``make scan-flush`` and the rest of ``make signoff``) were not r
 Release 1.2 so far
 ------------------
 
-``eco/blank.patch`` holds the RTL change for ``BLANK`` (parser, register set, slot chain and top). ``make eco-copy`` applies it to a copy under ``build/eco/src`` and ``make eco-synth`` synthesizes the copy with the release's settings as flow variant ``blank``, in 1.5 minutes. On the copy, ``signoff run signoff/jabugo_bmd_blank.toml --only design,bench`` passes with the twelve locked testbench runs (15 of 15 items, 18 s). The patched testbench run ``blank``, the model and the cases are not in the patch yet.
+``eco/blank.patch`` holds the RTL change for ``BLANK`` (parser, register set, slot chain and top). ``make eco-copy`` applies it to a copy under ``build/eco/src`` and ``make eco-synth`` synthesizes the copy with the release's settings as flow variant ``blank``, in 1.5 minutes. On the copy, ``signoff run signoff/jabugo_bmd_blank.toml --only design,bench`` passes with the twelve locked testbench runs (15 of 15 items, 18 s). The patch also holds the model, the cases and the testbench run ``blank`` (startup and early share one run to keep twelve); the patched bench passes its twelve runs, and the ``blank`` run fails on release 1.1's RTL with 205 errors. Coverage, mutants and gate-level runs of it were not made.
 
 The copy's netlist holds 8,248 flops against 8,246 and 45,448 logic gates against 45,529. Before ABC the two netlists differ by only a few generic cells (62,816 against 62,819 cells: two flops, AND -2, MUX +3, NOT +1, OR -1, from a dump of the netlist at that point in a scratch synthesis). After ABC, 29,414 of release 1.1's mapped gates have no structural match in the copy, found by a signature of each gate over its inputs back to registers and ports. ABC maps the flat module in one run for delay, so a change of a few cells moves the mapping of most of the block, and the change can not be found by structure.
 
