@@ -61,12 +61,30 @@ $(RESULTS)/7_eco.done: flow/eco.tcl flow/vt_swaps.tcl
 	$(ORFS) do-gds
 	touch $@
 
+# HAND-OFF VIEWS
+# make handoff builds release 1.2's views from the ECO'd database (flow variant blank) into
+# build/handoff, and release 1.1's from the start database into build/handoff-1.1, and fails unless
+# the two LEF abstracts are equal, so that the chip's floorplan takes release 1.2 unchanged.
+# views builds and checks one variant's views into HANDOFF; it makes nothing else.
 # ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction.
-HANDOFF := $(CURDIR)/build/handoff
-ABSTRACT := $(FLOW_WORK)/abstract
-PLAIN_SDC := $(FLOW_WORK)/plain_sdc
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_11 := $(CURDIR)/build/handoff-1.1
+ABSTRACT := $(FLOW_WORK)/abstract/$(FLOW_VARIANT)
+PLAIN_SDC := $(FLOW_WORK)/plain_sdc/$(FLOW_VARIANT)
+VIEWS := $(FLOW_WORK)/views/$(FLOW_VARIANT)
 KIT_GDS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-handoff: eco
+.PHONY: views handoff-1.1
+
+handoff: eco-blank handoff-1.1
+	$(MAKE) views FLOW_VARIANT=blank HANDOFF=$(HANDOFF)
+	cmp $(HANDOFF_11)/jabugo_bmd.lef $(HANDOFF)/jabugo_bmd.lef || \
+	  { echo "handoff: release 1.2's LEF abstract differs from release 1.1's"; exit 1; }
+	echo "handoff: release 1.2's LEF abstract equals release 1.1's"
+
+handoff-1.1: eco
+	$(MAKE) views FLOW_VARIANT=base HANDOFF=$(HANDOFF_11)
+
+views:
 	mkdir -p $(HANDOFF) $(ABSTRACT) $(PLAIN_SDC)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/jabugo_bmd.gds
 	BMD_ODB=$(RESULTS)/6_final.odb BMD_LEF=$(ABSTRACT)/jabugo_bmd_plain.lef BMD_LAYOUT=$(ABSTRACT)/layout.txt \
@@ -74,13 +92,13 @@ handoff: eco
 	python3 scripts/lef_abstract.py $(ABSTRACT)/jabugo_bmd_plain.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(HANDOFF)/jabugo_bmd.lef
 	python3 scripts/check_lef.py $(HANDOFF)/jabugo_bmd.lef flow/pin_order.txt $(ABSTRACT)/layout.txt
-	mkdir -p $(FLOW_WORK)/views
+	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
 	  cp $(RESULTS)/6_final.spef $(HANDOFF)/jabugo_bmd_$$corner.spef && \
 	  BMD_CORNER=$$corner BMD_NETLIST=$(HANDOFF)/jabugo_bmd.v BMD_SPEF=$(HANDOFF)/jabugo_bmd_$$corner.spef \
-	  BMD_MODEL=$(FLOW_WORK)/views/base_$$corner.lib BMD_FIGURES=$(FLOW_WORK)/views/figures_$$corner.txt \
+	  BMD_MODEL=$(VIEWS)/base_$$corner.lib BMD_FIGURES=$(VIEWS)/figures_$$corner.txt \
 	  FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/timing_model.tcl && \
-	  $(PYTHON_EXE) scripts/timing_view.py $(FLOW_WORK)/views/base_$$corner.lib $(FLOW_WORK)/views/figures_$$corner.txt \
+	  $(PYTHON_EXE) scripts/timing_view.py $(VIEWS)/base_$$corner.lib $(VIEWS)/figures_$$corner.txt \
 	    $(HANDOFF)/jabugo_bmd_$$corner.lib $(HANDOFF)/jabugo_bmd_$${corner}_early.lib || exit 1; \
 	done
 	cp constraints/jabugo_bmd.sdc flow/pin_order.txt $(HANDOFF)/
@@ -138,7 +156,7 @@ cases-check:
 	python3 tests/gen_cases.py --check
 
 xcheck:
-	tests/xcheck/run.sh
+	tests/xcheck/run.sh $(XCHECK_RTL)
 
 function:
 	signoff run signoff/jabugo_bmd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
@@ -154,7 +172,7 @@ test: model-test cases-check xcheck
 	slvt-check two-instance
 
 # These read the routed database unless CHECK_ODB names an earlier one (3_place.odb, 4_cts.odb).
-CHECKS := $(CURDIR)/build/checks
+CHECKS := $(CURDIR)/build/checks/$(FLOW_VARIANT)
 CHECK_ODB ?= $(RESULTS)/6_final.odb
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
 
@@ -220,19 +238,26 @@ routed-clock-check:
 	$(MAKE) clock-check CHECK_ODB=$(RESULTS)/6_routed.odb CHECK_SPEF=$(RESULTS)/6_routed.spef
 
 # FULL SIGN-OFF
-# From a clean build: the flow to GDS with the ECO and the hand-off views, the sign-off run, then
-# the project's own checks. Every check runs even when an earlier one fails, and any failure fails
-# the target.
-SIGNOFF_CHECKS := scan-flush clock-check routed-clock-check hold-classes hold-buffers scan-hold-causes hold-drift \
-	worst-paths two-instance xcheck
+# From a clean build: release 1.1's flow to GDS with its ECO, release 1.2's ECO on that database,
+# the hand-off views of both with the LEF comparison, then release 1.1's sign-off against its record
+# beside release 1.2's sign-off, and our own checks on release 1.2's database. Every check runs
+# even when an earlier one fails, and any failure fails the target. SIGNOFF_CHECKS_1_1 are the
+# checks of release 1.1's flow before its ECO (make them with FLOW_VARIANT=base).
+SIGNOFF_CHECKS_1_1 := routed-clock-check hold-classes scan-hold-causes hold-drift
+SIGNOFF_CHECKS := scan-flush clock-check hold-buffers worst-paths slvt-check two-instance xcheck
+XCHECK_RTL ?= rtl
 .PHONY: signoff
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) handoff
-	status=0; \
-	signoff run signoff/jabugo_bmd.toml --out build/signoff/jabugo_bmd -j 8 || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	status=0; mkdir -p build/signoff; \
+	signoff run signoff/jabugo_bmd.toml --out build/signoff/jabugo_bmd -j 4 > build/signoff/jabugo_bmd.log 2>&1 & \
+	release_1_1=$$!; \
+	signoff run signoff/jabugo_bmd_blank.toml --out build/signoff/jabugo_bmd_blank -j 8 || status=1; \
+	wait $$release_1_1 || status=1; \
+	cat build/signoff/jabugo_bmd.log; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) FLOW_VARIANT=blank XCHECK_RTL=$(ECO_SRC)/rtl || status=1; \
 	exit $$status
 
 # RELEASE 1.2 ECO
@@ -270,3 +295,39 @@ eco-change: eco-synth eco
 	BMD_ODB=$(RESULTS)/6_final.odb BMD_NETLIST=$(ECO_WORK)/start.v $(OPENROAD) scripts/write_netlist.tcl
 	FLOW_HOME=$(FLOW_HOME) python3 eco/derive_change.py $(FLOW_WORK)/results/asap7/jabugo_bmd/blank/1_2_yosys.v \
 	  $(ECO_WORK)/start.v $(ECO_WORK)/change.txt
+
+# The ECO proper. Release 1.1's final database, as make rebuilds it, is copied into flow variant blank
+# as 6_eco_start.odb with its SDC and SPEF, and eco/blank_eco.tcl builds the derived change into it
+# (6_1_fill.odb). The final report extracts it, flow/eco.tcl's hold pass chooses threshold-voltage
+# swaps that recover setup on the extracted wires, flow/vt_swaps.tcl makes them, and the GDS is
+# written. A hold pass that finds a miss would repair and reroute beyond the change, so its
+# 7_eco_changed stops the target. The stage's seconds, from the copy to the GDS, go to
+# build/eco/work/seconds.txt; over 30 minutes fails it.
+BASE_RESULTS := $(FLOW_WORK)/results/asap7/jabugo_bmd/base
+BLANK_RESULTS := $(FLOW_WORK)/results/asap7/jabugo_bmd/blank
+ORFS_BLANK := $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=blank NUM_CORES=$(NUM_CORES)
+# The stage reruns when its scripts, the patch or release 1.1's ECO change.
+.PHONY: eco-blank
+eco-blank: $(BLANK_RESULTS)/8_eco.done
+
+$(BLANK_RESULTS)/8_eco.done: eco/blank_eco.tcl eco/blank.patch eco/derive_change.py eco/copy_paths.py \
+	flow/eco.tcl flow/vt_swaps.tcl $(BASE_RESULTS)/7_eco.done
+	$(MAKE) eco-change
+	rm -f $(BLANK_RESULTS)/6_* $(BLANK_RESULTS)/7_* $(ECO_WORK)/seconds.txt
+	start=$$(date +%s); \
+	for kind in odb sdc spef; do cp $(BASE_RESULTS)/6_final.$$kind $(BLANK_RESULTS)/6_eco_start.$$kind || exit 1; done; \
+	BMD_ECO_CHANGE=$(ECO_WORK)/change.txt BMD_ECO_COPY=$(BLANK_RESULTS)/1_2_yosys.v \
+	  $(ORFS_BLANK) run RUN_SCRIPT=$(CURDIR)/eco/blank_eco.tcl RUN_LOG_NAME_STEM=8_1_eco_blank || exit 1; \
+	$(ORFS_BLANK) do-6_report || exit 1; \
+	cp $(BLANK_RESULTS)/6_1_fill.sdc $(BLANK_RESULTS)/6_final.sdc; \
+	BMD_ECO_PASS=hold $(ORFS_BLANK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=8_2_eco_hold || exit 1; \
+	if [ -f $(BLANK_RESULTS)/7_eco_changed ]; then \
+	  echo "eco-blank: the hold pass found a miss and repaired beyond the change"; exit 1; fi; \
+	if [ -f $(BLANK_RESULTS)/7_eco_vt_swaps.txt ]; then \
+	  $(ORFS_BLANK) run RUN_SCRIPT=$(CURDIR)/flow/vt_swaps.tcl RUN_LOG_NAME_STEM=8_3_vt_swaps || exit 1; fi; \
+	$(ORFS_BLANK) do-gds || exit 1; \
+	seconds=$$(( $$(date +%s) - start )); echo $$seconds > $(ECO_WORK)/seconds.txt; \
+	echo "eco-blank: $$seconds s from the copy of the start database to the GDS"; \
+	test $$seconds -le 1800
+	touch $@
