@@ -133,15 +133,15 @@ check-floorplan: place
 early: place
 	signoff run signoff/jabugo_bmd.toml --early $(RESULTS)/3_place.odb --out $(FLOW_WORK)/early
 
-# runs/place.png and runs/route.png are generated from the placed and the final database by
+# runs/place.png and runs/route.png are generated from the placed database and release 1.2's final one by
 # scripts/layout_image.py
 image: place
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def" > $(FLOW_WORK)/write_def.tcl
 	$(OPENROAD) $(FLOW_WORK)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/3_place.def runs/place.png
 
-route-image: eco
-	$(PYTHON_EXE) scripts/layout_image.py $(RESULTS)/6_final.def runs/route.png
+route-image: eco-blank
+	$(PYTHON_EXE) scripts/layout_image.py $(BLANK_RESULTS)/6_final.def runs/route.png
 
 clean:
 	rm -rf $(FLOW_WORK)
@@ -331,3 +331,11 @@ $(BLANK_RESULTS)/8_eco.done: eco/blank_eco.tcl eco/blank.patch eco/derive_change
 	echo "eco-blank: $$seconds s from the copy of the start database to the GDS"; \
 	test $$seconds -le 1800
 	touch $@
+
+# runs/eco_block.png and runs/eco_zoom.png are generated from release 1.1's and release 1.2's final
+# DEF by eco/eco_image.py: the ECO's cells, the nets whose pins it changed and the nets whose wires
+# only the router moved.
+.PHONY: eco-image
+eco-image: eco-blank
+	$(PYTHON_EXE) eco/eco_image.py $(BASE_RESULTS)/6_final.def $(BLANK_RESULTS)/6_final.def \
+	  runs/eco_block.png runs/eco_zoom.png

@@ -685,4 +685,26 @@ Release 1.2 is signed off when the ECO's configuration gives SIGNOFF PASS and ev
 ECO bounds
 ----------
 
-The bounds on cells added and removed and on nets rerouted are set from the ECO's derived netlist change, which release 1.2 has not reached yet.
+The bounds follow from the netlist change that ``make eco-change`` derives from the patch (6 registers, 22 gates and 37 cut points in runs 25 to 27), and sign-off's ``frozen`` check counts the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - Every start cell is locked while the new ones are placed.
+   * - ``cells_added``
+     - 32
+     - The change's 22 gates and its 2 new registers, and at most one hold buffer for each of the 8 inputs that the change makes or rewires: the D inputs of the 2 new and the 4 changed registers, and the 2 scan inputs after the new flops.
+   * - ``cells_removed``
+     - 5
+     - The start cells that feed only the old D inputs of the 4 changed registers (``u_regs.status[1]``, ``u_slot_chain.zero_q`` and the two ``zero_pipe`` entries), followed back until a cell has another load.
+   * - ``nets_rerouted``
+     - 134
+     - The 67 nets whose pins the change alters in runs 26 and 27: every net on a pin of the new cells (the cut nets that the gates read, the two clock leaves and the scan enable net that gain a sink, the scan nets and the new nets), and the nets that lose a load to it. Then as many again for neighbours whose wires the detailed router moves while it mends markers beside the new cells. The router moves them although their wire type is fixed, as release 1.1's ECO found for its clock nets.
+
+The last bound does not meet the plan, which keeps every other net's wires: run 26 rerouted 127 nets, 58 of them outside the change (section Release 1.2 results below).
