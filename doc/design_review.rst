@@ -118,7 +118,7 @@ DR-15 to DR-19 came from a second review of the plan, which worked cases through
 Release 1.2
 ===========
 
-DR-20 to DR-23 came from a review of the release 1.2 change, pass blanking made as a functional ECO. It read the requirements, the plan and release 1.1's RTL, interface, flow and sign-off configuration, and worked cases through the change as the earlier reviews did. Each fix is in the specification, sections Release 1.2 and Release 1.2 ECO. The last column names the check of the release 1.2 run that is to show each fix.
+DR-20 to DR-23 came from a review of the release 1.2 change, pass blanking made as a functional ECO. It read the requirements, the plan and release 1.1's RTL, interface, flow and sign-off configuration, and worked cases through the change as the earlier reviews did. Each fix is in the specification, sections Release 1.2 and Release 1.2 ECO. The last column names the check of the release 1.2 runs (26 and 27) that shows each fix, with what it read.
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +133,19 @@ DR-20 to DR-23 came from a review of the release 1.2 change, pass blanking made 
      - Release 1.1 has 8,246 scan flops, chains 0 and 4 of 1,030 and the others of 1,031. Two more flops leave every chain at exactly 1,031 only if they go into chains 0 and 4. Stitched into the chain that passes its leaf, both could go into chain 2 (1,032) while chain 0 stays at 1,030, and ``make scan-flush`` fails on the imbalance.
      - medium
      - One new flop goes into chain 0 and the other into chain 4, each after a flop of that chain whose clock arrives no earlier than its own, with hold repaired on its scan input.
-     - ``make scan-flush`` on the ECO'd netlist, release 1.2 run. The integration notes give the chain lengths.
+     - ``make scan-flush`` on the ECO'd netlist: eight chains of 1,031 flops, ``FLUSH PASS`` (run 26). ``u_slot_chain.blank_q`` went into chain 0 after a flop whose clock arrives 15.5 ps later at FF, ``u_regs.blank`` into chain 4 after one 7.9 ps later; the first's successor needed one hold buffer. The integration notes give the chain lengths.
    * - DR-21
      - The frozen placement check compares only start cells with signal pins, so an exception for fill matches no change and fails as unused. Cells that the patch leaves without loads (the old mux ahead of ``zero_q``'s input, the old ``< 7`` address decode) are swept, and each is reported as a removed start cell that no exception covers.
      - medium
      - Fill is not listed. The exceptions are exactly the new clock sinks and the removed start cells, by name, each with its reason. Gates go in ahead of existing inputs where that serves, to keep removals few.
-     - The ``frozen`` check of the ECO's sign-off configuration, release 1.2 run.
+     - The ``frozen`` check of ``jabugo_bmd-blank``: without exceptions it listed exactly the five removed start cells and the two new clock sinks, and fill not at all; with them it passes (run 26).
    * - DR-22
      - Run 24 holds +30.2 ps at SS against the +28.0 ps target. The new write decode loads the register-write logic on the worst path (``u_parser.row_number[1]`` to the register clock gate's enable), and the ECO reroutes the nets that it changes. Run 24's reroute of 122 nets cost 9.0 ps (30.16 to 21.13 ps), which only threshold-voltage swaps recovered.
      - high
      - After routing and extraction, the ECO recovers setup by threshold-voltage swaps that keep every wire, as release 1.1's ECO does.
-     - Sign-off timing on the ECO'd database and the ECO's log of its swaps, release 1.2 run.
+     - The ECO's reroute took setup from +30.21 to +25.08 ps at the flow's reading; one swap (``_62664_``, ``NAND2x1`` R to SL) took it to +30.55 ps with every wire kept, and sign-off read +31.0 ps at SS (run 26).
    * - DR-23
      - Release 1.1 ignores ``CONTROL`` bits 7:3 (the model keeps ``data & 7``). A stream that writes ``CONTROL`` = 0x0F to mean all on runs normal passes on 1.1, but on 1.2 with ``BLANK`` in bit 3 every pass sends 16 zero words with ``dose_valid`` set and no flag, so nothing is exposed and nothing reports it.
      - high
      - ``BLANK`` takes the reserved address 7, which an error-free 1.1 stream never writes and which sets ``STREAM_ERROR`` on a 1.1 block. The locked testbench writes the reserved address 9 and never 7.
-     - The ``blank`` testbench run (writes to address 7, and address 8 still setting ``STREAM_ERROR``), and every locked testbench run passing unchanged on the ECO'd RTL and netlist, release 1.2 run.
+     - The ``blank`` testbench run (writes to address 7, and address 8 still setting ``STREAM_ERROR``), and every locked testbench run passing unchanged on the ECO'd RTL and netlist: ``bench`` 15 of 15 and ``gatesim`` 24 of 24 items of ``jabugo_bmd-blank`` (run 26).

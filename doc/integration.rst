@@ -109,7 +109,7 @@ Scan
 - The four reset synchronizer flops (two at the south, two at the dose port) are not on the chains. ``rst_n`` must be held high during shift and capture.
 - The order of the flops on a chain follows the clock tree (specification, section Scan) and may change with any rebuild of the layout. Pattern generation must read it from the hand-off netlist, not from an earlier release.
 
-In release 1.1 each instance has 8,246 scan flops in eight chains, chains 0 and 4 of 1,030 flops and the other six of 1,031 (``make scan-flush`` in runs 18 and 19, and 8,246 flops in chains of 1,030 and 1,031 in run 24). A chain of 1,030 returns a flushed value as it went in, and a chain of 1,031 inverted. Release 1.2 adds one flop to chain 0 and one to chain 4, so every chain holds 1,031 flops (8,248 in all) and returns a flushed value inverted. ``make scan-flush`` on the release 1.2 run's netlist counts them.
+In release 1.1 each instance has 8,246 scan flops in eight chains, chains 0 and 4 of 1,030 flops and the other six of 1,031 (``make scan-flush`` in runs 18 and 19, and 8,246 flops in chains of 1,030 and 1,031 in run 24). A chain of 1,030 returns a flushed value as it went in, and a chain of 1,031 inverted. Release 1.2 adds one flop to chain 0 and one to chain 4, so every chain holds 1,031 flops (8,248 in all) and returns a flushed value inverted. ``make scan-flush`` on release 1.2's netlist counts eight chains of 1,031 flops, each returning a flushed value inverted, 8,248 in all (runs 26 and 27). The new flops are ``u_slot_chain.blank_q`` in chain 0, after ``u_decompressor.buffer_word[0][516]``, and ``u_regs.blank`` in chain 4, after ``u_halo.rx_row[0][24]``.
 
 Power and layers
 ================
@@ -281,7 +281,7 @@ For the chip's layout nothing changes. Release 1.2 has the ports, pins, macros, 
 Known weaknesses
 ================
 
-These are written for release 1.1, with run 24's figures. Release 1.2 is built on its database.
+These are written for release 1.1, with run 24's figures, and hold for release 1.2, which is built on its database. The last ones are release 1.2's own, with run 26's and 27's figures.
 
 - The fakerams have a typical view only. Every timing figure at a macro pin, the Liberty views' arcs through the macros, and the macros' share of power are estimates that rest on it, with the 10% derate that the constraints put on those cells.
 - Sign-off's equivalence of the RTL and the netlist is no full proof. 4 of 31,979 compare points (the slot row registers) rest on 20,000 random cycles, the comparison holds ``scan_en`` at 0, and the ``scan_out`` ports are not compared. The scan chains are checked by ``make scan-flush`` instead.
@@ -300,3 +300,8 @@ These are written for release 1.1, with run 24's figures. Release 1.2 is built o
 - The scan-input breakdown (``scripts/scan_hold_causes.tcl``) subtracts a hold chain's delay but does not add back the direct wire, so its slack without buffers reads up to a few ps low. The session preamble of the FF timing scripts (``hold_classes.tcl``, ``hold_endpoints.tcl``, ``scan_hold_causes.tcl``, ``worst_paths.tcl``) is repeated in each, and ``hold_endpoints.tcl`` repeats ``hold_classes.tcl``'s classes. ``flow/eco.tcl`` places the buffers of unbuffered input and output ports with two copies of the same seven lines.
 - OpenSTA's ``write_sdc`` wrote the derate lines of the two fakeram cells in a different order in runs 17 and 18, so the SS plain SDC files are not the same byte for byte from run to run, though their constraints are.
 - The fakeram cells in the GDS are empty, as in the kit. No chip-level router has read the abstract.
+- Release 1.2's ECO keeps the wires of most nets, not all. The detailed router mended the markers beside the new wires by moving the wires of 58 nets outside the change in run 26 (127 nets rerouted in all), 20 of them clock nets, although every clock net outside the change was held with the fixed wire type. The moves are local to the ECO's region, the tree's cells, places and sinks are unchanged, and sign-off's timing and routing checks pass on the result. Routing the change in a session where every other net is special, and splicing its wires back, was not tried.
+- Each call of the detailed router does pin access for the whole block, so release 1.2's ECO spent 16.2 of its 25.8 minutes routing 67 nets (run 26). A change that needed a second routing call would pass 30 minutes.
+- The ECO's hold buffers are placed by hand at the endpoint, since ``repair_timing -hold`` left the one miss of run 26 with ``RSZ-0064``. The script repairs only endpoints on nets of the change and stops on any other, so a miss that the change causes elsewhere (a start register whose clock leaf gains a load, say) stops the ECO instead of being mended.
+- The copy's synthesis maps most unchanged logic differently from release 1.1's, after ABC, so a change cannot be read as a structural difference of the two netlists; ``make eco-change`` derives it by simulating both from equal random states. A cut point is chosen by equal values over 262,144 patterns, and only sign-off's ``equiv`` proves it (6 of 6 items in run 26).
+- Three hand mutants of release 1.2's RTL survive the patched bench's run ``blank``: ``BLANK`` read live at the pair check, ``blank_q`` loaded in every cycle, and the register decode on address bits 2:0. By reading the RTL, the second is equivalent (``blank_q`` is read only in the cycle after a strobe, when both forms hold the strobe cycle's value) and so is the third (the parser passes no write at addresses 8 to 15). The first differs only when a write of address 7 takes effect at the clock edge that ends a strobe cycle, and the bench accepts either outcome for writes around a strobe, so no test checks that case cycle by cycle.

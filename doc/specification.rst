@@ -708,3 +708,13 @@ The bounds follow from the netlist change that ``make eco-change`` derives from 
      - The 67 nets whose pins the change alters in runs 26 and 27: every net on a pin of the new cells (the cut nets that the gates read, the two clock leaves and the scan enable net that gain a sink, the scan nets and the new nets), and the nets that lose a load to it. Then as many again for neighbours whose wires the detailed router moves while it mends markers beside the new cells. The router moves them although their wire type is fixed, as release 1.1's ECO found for its clock nets.
 
 The last bound does not meet the plan, which keeps every other net's wires: run 26 rerouted 127 nets, 58 of them outside the change (section Release 1.2 results below).
+
+Release 1.2 results
+-------------------
+
+Run 27, ``make signoff`` from a clean checkout at fbb0764, signed off release 1.2 (``jabugo_bmd-blank``, SIGNOFF PASS) and release 1.1 again on the start database; the run record holds its figures beside run 26's.
+
+- The ECO added 25 cells (the 22 gates, the 2 registers and one hold buffer), removed 5 start cells and moved none. It took out 42 wires and routed the 67 nets of the change.
+- The detailed router also moved the wires of 58 other nets, 20 of them clock nets, while it mended markers beside the new wires, so sign-off counts 127 nets rerouted against the 134 of the bound above. The plan's target that every other net keeps its wires is missed (first attempt; the integration notes, section Known weaknesses).
+- Setup at SS is +31.0 ps and hold at FF +9.0 ps; power 93.84 mW and standard-cell area 7,676.56 um2 stay within release 1.1's bars. The LEF abstract equals release 1.1's.
+- The ECO took 25.8 minutes in run 26 on eight threads, 16.2 of them in detailed routing.

@@ -1,0 +1,133 @@
+Release 1.2: runs 26 and 27
+===========================
+
+Release 1.2 adds ``BLANK`` at register address 7 as a functional ECO on release 1.1's final database (specification, sections Release 1.2 and Release 1.2 ECO). Run 26 rebuilt release 1.1 on a new machine and made the ECO in steps while its script was written. Run 27 is ``make signoff`` in one piece from a clean clone at the release commit fbb0764.
+
+Run 26
+------
+
+Release 1.1 rebuilt
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` at 238fac1 with eight threads, on an empty build folder of a new machine, rebuilt release 1.1 from 17:06 to 18:40 (flow, ECO and views). Release 1.1's ECO wrote run 24's lines again::
+
+   [INFO FLW-0934] After repair, before rerouting: setup 30.16 ps, hold 10.17 ps.
+   [INFO FLW-0933] 122 of 55769 signal wires taken out for rerouting.
+   [INFO FLW-0961] 11 cells to change threshold voltage: setup 21.13 to 30.21 ps, hold 9.97 to 9.97 ps.
+   [INFO FLW-0967] 11 cells changed threshold voltage, 55852 signal wires kept.
+
+Function of the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/jabugo_bmd_blank.toml --only lock,design,bench,coverage,mutants`` on the copy that ``make eco-copy`` patches (four threads)::
+
+   PASS  bench        15 of 15 items passed, 39 s
+   PASS  coverage     3 of 3 items passed, 39 s
+   PASS  mutants      2 of 2 items passed, 120 s
+           note: control: set aside by rule, without proof, and redrawn: 103. ...
+
+The three hand mutants of the new RTL that survive the run ``blank`` stay listed in ``signoff/pending`` (``blank_hand_mutants``).
+
+Netlist change and equivalence before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-change`` gave run 25's change again: 6 register endpoints (``u_regs.blank`` and ``u_slot_chain.blank_q`` new; ``u_regs.status[1]``, ``u_slot_chain.zero_q`` and the two ``zero_pipe`` entries changed), 22 cells and 37 cut points. Run 25 had left open whether sign-off's ``equiv`` decides the cones that the copy's synthesis maps differently from release 1.1's. A configuration in the build folder, equal to ``jabugo_bmd-blank`` but with release 1.1's final database as ``files.odb``, ran ``--only equiv`` in 60 s::
+
+   FAIL  equiv        5 of 6 items passed, 60 s
+           fail registers: 4 of 8250 registers' next states differ from the synthesised netlist: u_regs.status[1], u_slot_chain.zero_pipe[0], u_slot_chain.zero_pipe[1], u_slot_chain.zero_q
+           note: 2 registers of the synthesised netlist have no partner: u_regs.blank, u_slot_chain.blank_q
+
+Every other register, output and macro input was proved against the copy's netlist, so the copy's synthesis needs no change; the differences are exactly the derived change.
+
+The ECO script
+~~~~~~~~~~~~~~
+
+``eco/blank_eco.tcl`` was written in this run and stopped four times on the way; each stop is mended in the script:
+
+- An unnamed register of the copy (``_95820_``) shares its name with a gate of the start database, whose ``CLK`` pin does not exist; the clock search now takes only ``SDFH`` cells.
+- The database's written SDC no longer sources sign-off's SDC helper, so ``::clock_arrival::latencies`` was missing; the script sources it as the constraints do.
+- With the new flops placed, hold read -24.31 ps at ``u_decompressor.buffer_word[0][279]/SI``, the successor of ``u_slot_chain.blank_q`` in chain 0, whose hold buffers had served a predecessor with a clock 15.5 ps later. ``repair_timing -hold`` added nothing and ended with ``RSZ-0064``. The script now puts an ``HB4xp67`` ahead of each endpoint under 5 ps whose net belongs to the change, and stops on any other.
+- A report channel kept open did not last the session (``can not find channel``); each line is now appended on its own.
+
+Two stops of the script were seen to fail on bad change lists, in sessions of their own on a copy of the start database: a cut to a net that does not exist (``FLW-0971 cut _00461_: start net net_missing_4913 not found``) and a changed register that does not exist (``FLW-0971 u_slot_chain.zero_missing$_DFF_P_: no scan register of that name in the start database``). The stops on a moved start cell, on a repair outside the change and on markers left after routing were not seen to fail. The LEF comparison of ``make handoff`` was seen to fail on a copy of the abstract with one pin edge moved by 10 nm.
+
+The ECO
+~~~~~~~
+
+``make eco-blank`` at fbb0764's content, with eight threads and nothing else beside it but a four-thread sign-off run, from 19:06 to 19:32::
+
+   copy of the start database, 6_eco_start.odb            19:06.4
+   eco/blank_eco.tcl                                       21.8 minutes, detailed routing 16.2
+   final report (extraction)                               2.6 minutes
+   hold pass of flow/eco.tcl (threshold-voltage choice)    1.0 minute
+   flow/vt_swaps.tcl and the GDS                           0.4 minutes
+   eco-blank: 1546 s from the copy of the start database to the GDS
+
+The ECO's report (``8_eco_blank.txt``)::
+
+   Start: setup 30.21 ps, hold 9.97 ps, 0 slew and 0 capacitance misses.
+   Change: 6 register endpoints, 22 cells, 37 cut points.
+   2 new registers, 22 new cells, 4 registers with a new input, 5 start cells removed.
+   u_regs.blank$_SDFFE_PN0P_: clock leaf clknet_2_0__leaf_regs_clk of u_regs.status\[5\]$_SDFF_PN0_, 1.03 um away.
+   u_slot_chain.blank_q$_DFFE_PP_: clock leaf clknet_leaf_15_clock_base_tap_net of u_halo.rx_second\[0\]\[6\]$_DFFE_PP_, 1.24 um away.
+   Scan chains before: 1030 1031 1031 1031 1030 1031 1031 1031.
+   u_regs.blank$_SDFFE_PN0P_: scan chain 4 after u_halo.rx_row\[0\]\[24\]$_DFF_P_ (clock 206.8 ps at FF, own 198.9 ps), before u_regs.run$_SDFFE_PN0P_; 0.00 um more scan wire.
+   u_slot_chain.blank_q$_DFFE_PP_: scan chain 0 after u_decompressor.buffer_word\[0\]\[516\]$_DFFE_PP_ (clock 220.8 ps at FF, own 205.3 ps), before u_decompressor.buffer_word\[0\]\[279\]$_DFFE_PP_; 38.56 um more scan wire.
+   Scan chains after: 1031 1031 1031 1031 1031 1031 1031 1031.
+   Placed: setup 30.21 ps, hold -24.31 ps, 0 slew and 0 capacitance misses; 66 changed nets.
+   hold -24.31 ps at u_decompressor.buffer_word[0][279]$_DFFE_PP_/SI: eco_blank_hold_0 ahead of it.
+   Repaired: setup 30.21 ps, hold 9.41 ps, 0 slew and 0 capacitance misses.
+   Cells added: 25; start cells removed: 5; start cells moved: 0.
+   Nets to route: 67; wires taken out: 42 of 55852.
+   482 clock nets held as fixed, 219 frame blockages around the kept trunk wires.
+   Routed: 67 nets of the change and 0 more for pin access; 42 wires taken out in all.
+
+The removed start cells are ``_66945_`` (``OA21x2``), ``_67210_`` and ``_67213_`` (``AO21x1``), ``_67211_`` (``AND2x2``) and ``_67214_`` (``AND3x1``). The new gates sit between 24.3 and 69.4 um up the block and 44.8 to 52.8 um across, beside the register set and the slot chain; the hold buffer sits at the successor's scan input (33.6, 56.2). The detailed router ended with no marker (342, 70, 69, 2, 2, 0). The hold pass then read setup +25.08 ps and hold +9.54 ps on the extracted database, and chose one swap (``_62664_``, ``NAND2x1`` from R to SL) that took setup to +30.55 ps with hold unchanged; ``flow/vt_swaps.tcl`` made it with 55,872 signal wires kept.
+
+The hold buffer of this run was named ``eco_blank_hold_0``. ``make hold-buffers`` counts repair's hold buffers by the name ``hold*``, so it counted run 26's as none and stopped its chain walk there (1,948 and 106, release 1.1's figures). The script now names it ``hold_eco_blank_0``; run 27 is built with that name.
+
+Wires kept and moved
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``frozen`` check counts 127 nets rerouted: the 67 nets whose pins the change alters and 58 more, whose wires the detailed router moved while it mended markers beside the new wires (``eco/eco_image.py`` reads both DEFs: 25 cells added, 67 nets with changed pins, 58 other nets with moved wires). 20 of the 58 are clock nets, among them ``regs_clk``, the lane gates' clocks, the tap nets and the root nets, all held with the fixed wire type as in release 1.1's ECO. The moves are local: on ``regs_clk`` an M2-M3-M4 jog of 0.9 um beside ``u_regs.blank`` became an M2 run. The clock tree's cells, places and sinks are unchanged (``frozen`` ``clock_tree`` with the two new sinks excepted), and ``make clock-check`` reads the same insertion and skew as run 24 within 0.1 ps. This misses the plan's target that every other net keeps its wires; ``signoff/pending`` lists it (``eco_kept_wires``, attempt 1 of 3).
+
+.. image:: eco_zoom.png
+   :alt: The ECO's cells in red, the nets whose pins changed in blue and the nets that only the router moved in orange, around the register set and slot chain
+   :height: 420px
+
+.. image:: eco_block.png
+   :alt: The same on the whole block
+   :height: 420px
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/jabugo_bmd_blank.toml`` (eight threads, 10.2 minutes) passed every check but ``frozen``, which listed exactly the five removed cells and the two new clock sinks, and ``record``, which had no rows yet. With those names under ``[frozen] except`` and the ECO goals in place, ``--record`` (eight threads) passed and wrote the configuration's 16 rows to ``runs/signoff.csv``::
+
+   PASS  frozen       7 of 7 items passed, 155 s
+           note: placement: frozen.except allows 5 changes
+           note: clock_tree: frozen.except allows 2 changes
+   PASS  equiv        6 of 6 items passed, 157 s
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS jabugo_bmd-blank: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Goals: ``cells_moved`` 0 (at most 0), ``cells_added`` 25 (32), ``cells_removed`` 5 (5), ``nets_rerouted`` 127 (134), ``setup_slack_ns`` 0.031008 (at least 0.028), ``power_mw`` 93.843 (94.34), ``cell_area_um2`` 7,676.6 (8,131.4). ``cells_resized`` is 1, the swap.
+
+Own checks on run 26
+~~~~~~~~~~~~~~~~~~~~
+
+With ``FLOW_VARIANT=blank`` (four threads):
+
+- ``make scan-flush``: eight chains of 1,031 flops, each returning a flushed value inverted; 8,248 flops outside the reset synchronizers on a chain; ``FLUSH PASS``.
+- ``make clock-check``: insertion 331.0 ps and skew 41.9 ps at SS (289.1 to 331.0), port registers within 15.2 ps of the mean at SS and 10.5 ps at FF, every clock input at TT within 44.4 ps (registers), 15.9 ps (macros), 20.0 ps (clock gates) and 50.9 ps (tree cells).
+- ``make hold-buffers``: 1,948 and 106 (see above on the name).
+- ``make slvt-check``: 7.17% of 54,848 standard cells (limit 25%).
+- ``make xcheck`` on the patched RTL (``XCHECK_RTL=build/eco/src/rtl``): ``XCHECK PASS``.
+- ``make two-instance`` on release 1.2's views: all 149 chained nets pass at SS, TT and FF; the views lie within 8.1 and 9.1 ps (setup and hold) of flat timing at SS, 5.9 and 5.8 ps at TT and 4.3 and 3.8 ps at FF.
+- ``make worst-paths``: see the table below.
+- ``make handoff-1.1`` and ``make views FLOW_VARIANT=blank`` built and checked both releases' views; the two LEF abstracts are equal.
+
+Run 27
+------
+
+Run 27 is the release run. Its figures follow when it ends.
