@@ -249,3 +249,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,780
      - 58,426
+   * - :doc:`27_release`
+     - run 26: release 1.1 rebuilt on a new machine, then release 1.2's ECO on it made in steps; ``jabugo_bmd-blank`` SIGNOFF PASS with ``--record``, every own check passes
+     - +31.01
+     - 0
+     - +9.00
+     - 0
+     - 0
+     - 13,783
+     - 58,446
