@@ -339,3 +339,12 @@ $(BLANK_RESULTS)/8_eco.done: eco/blank_eco.tcl eco/blank.patch eco/derive_change
 eco-image: eco-blank
 	$(PYTHON_EXE) eco/eco_image.py $(BASE_RESULTS)/6_final.def $(BLANK_RESULTS)/6_final.def \
 	  runs/eco_block.png runs/eco_zoom.png
+
+# PROBE, NOT PART OF THE RELEASE
+# Which nets that release 1.2's ECO router moved can take their start wires again without a new
+# marker of the detailed router's checker (eco/restore_rounds.py). The box holds the ECO's cells,
+# 33.6 to 52.8 um across and 24.3 to 69.4 um up in run 26, with 8 um or more to spare.
+.PHONY: eco-restore-probe
+eco-restore-probe:
+	BMD_ECO_ROUTED=$(BLANK_RESULTS)/6_final.odb BMD_ECO_START=$(BASE_RESULTS)/6_final.odb \
+	  BMD_RESTORE_BOX="25000 15000 65000 80000" python3 eco/restore_rounds.py $(ECO_WORK)/restore
