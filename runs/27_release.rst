@@ -89,7 +89,7 @@ The hold buffer of this run was named ``eco_blank_hold_0``. ``make hold-buffers`
 Wires kept and moved
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's ``frozen`` check counts 127 nets rerouted: the 67 nets whose pins the change alters and 58 more, whose wires the detailed router moved while it mended markers beside the new wires (``eco/eco_image.py`` reads both DEFs: 25 cells added, 67 nets with changed pins, 58 other nets with moved wires). 20 of the 58 are clock nets, among them ``regs_clk``, the lane gates' clocks, the tap nets and the root nets, all held with the fixed wire type as in release 1.1's ECO. The moves are local: on ``regs_clk`` an M2-M3-M4 jog of 0.9 um beside ``u_regs.blank`` became an M2 run. The clock tree's cells, places and sinks are unchanged (``frozen`` ``clock_tree`` with the two new sinks excepted), and ``make clock-check`` reads the same insertion and skew as run 24 within 0.1 ps. This misses the plan's target that every other net keeps its wires; ``signoff/pending`` lists it (``eco_kept_wires``, attempt 1 of 3).
+Sign-off's ``frozen`` check counts 127 nets rerouted: the 67 nets whose pins the change alters and 58 more, whose wires the detailed router moved while it mended markers beside the new wires (``eco/eco_image.py`` reads both DEFs: 25 cells added, 67 nets with changed pins, 58 other nets with moved wires). 20 of the 58 are clock nets, among them ``regs_clk``, the lane gates' clocks, the tap nets and the root nets, all held with the fixed wire type as in release 1.1's ECO. The moves are local: on ``regs_clk`` an M2-M3-M4 jog of 0.9 um beside ``u_regs.blank`` became an M2 run. The clock tree's cells, places and sinks are unchanged (``frozen`` ``clock_tree`` with the two new sinks excepted), and ``make clock-check`` reads the same insertion and skew as run 24 within 0.1 ps. This misses the plan's target that every other net keeps its wires; ``signoff/pending`` lists it (``eco_kept_wires``), with attempt 2 below.
 
 .. image:: eco_zoom.png
    :alt: The ECO's cells in red, the nets whose pins changed in blue and the nets that only the router moved in orange, around the register set and slot chain
@@ -98,6 +98,17 @@ Sign-off's ``frozen`` check counts 127 nets rerouted: the 67 nets whose pins the
 .. image:: eco_block.png
    :alt: The same on the whole block
    :height: 420px
+
+Attempt 2 at kept wires, a probe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-restore-probe`` (``eco/restore_rounds.py`` with ``eco/restore_wires.tcl``, four threads) read run 26's ECO'd database and release 1.1's, found 57 nets outside the change whose wires differ, and gave them their start wires back in rounds, each a session of its own, since the detailed router's checker (``drt::check_drc`` over the box 25 to 65 um across and 15 to 80 um up) reads the design once a session. A first session with nothing given back read 165 markers of the checker on the routed database itself, where the router had ended with none; they stand at the checker's tile edges and every round compares against them.
+
+- Round 1, all 57 given back: 25 new markers on 22 nets, shorts and end-of-line spacings between start wires and the new wires or the new flops' own M2 shapes (``_24010_`` over ``u_regs.blank``, ``_03717_`` and ``_20081_`` over ``u_slot_chain.blank_q``).
+- Round 2, those 22 left as routed (12 of them moved nets): 9 new markers, between start wires and the router's wires of the nets kept.
+- Round 3, 16 moved nets left as routed: no new marker. The three rounds and the baseline took 4.1 minutes.
+
+The result went through the final report and the GDS as flow variant ``blank_restore``, and sign-off (``--only placement,grid,structure,equiv,frozen,routing,drc,lvs,parasitics,slack,clocks,electrical,power,ir,goals``, four threads) passed every one of those checks but ``goals``, which failed only for the bench figures that the run left out: 88 nets rerouted (127 in run 26), setup +30.9 ps, hold +8.7 ps, 93.84 mW. So 21 nets outside the change keep moved wires instead of 58. The probe is not part of release 1.2's ECO, which run 27 built at fbb0764 before it was written; with it, the ECO of run 26 would have taken about 30 minutes.
 
 Sign-off
 ~~~~~~~~
