@@ -12,8 +12,8 @@
 #   their loads; a start cell that moves stops the ECO.
 # - Each new register is an SDFH scan flop on the clock leaf of the nearest register of its own
 #   clock, and goes into scan chain 0 or 4 after a flop whose clock arrives no earlier than its own.
-# - Hold and slew are repaired with the resizer; a repair that touches a net outside the change
-#   stops the ECO.
+# - Slew and capacitance misses go to the resizer, hold misses get the kit's hold buffer by hand;
+#   a repair that touches a net outside the change stops the ECO.
 # - Only the nets whose pins changed lose their wires. Every clock net outside the change is held as
 #   fixed and the kept trunk wires are framed while the detailed router runs. Markers left after its
 #   passes stop the ECO: no other net is routed again.
