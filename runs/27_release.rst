@@ -141,4 +141,157 @@ With ``FLOW_VARIANT=blank`` (four threads):
 Run 27
 ------
 
-Run 27 is the release run. Its figures follow when it ends.
+``make signoff`` ran in one piece from a fresh clone at fbb0764, with an empty build folder (a link to a new folder under ``/var/cache``) and eight threads, from 20:17 to 22:48, in 2 hours 31 minutes, and exited with status 0: both sign-off runs gave SIGNOFF PASS and every one of our own checks passed. CI ran from another clean clone beside its first ten minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Minutes
+   * - Release 1.1: synthesis, floorplan and placement
+     - 20:17 to 20:24
+     - 6.8
+   * - Tree and global routing
+     - to 20:31
+     - 7.3
+   * - Detailed routing (no marker)
+     - to 21:05
+     - 34.2
+   * - Fill, final report and release 1.1's ECO (122 wires, 11 swaps, as in run 24)
+     - to 21:33
+     - 27.7
+   * - ``make eco-change``: patched copy, its synthesis, the start netlist and the derived change
+     - to 21:35
+     - 1.9
+   * - Release 1.2's ECO, from the copy of the start database to the GDS
+     - 21:34.8 to 22:01.2
+     - 26.4
+   * - Views and their checks, release 1.1 then release 1.2, and the LEF comparison
+     - to 22:26
+     - 25
+   * - Sign-off of both releases side by side (eight and four threads)
+     - to 22:40
+     - 14
+   * - Own checks on release 1.2
+     - to 22:48
+     - 8
+
+The ECO's report equals run 26's line for line but for the hold buffer's name, now ``hold_eco_blank_0``; its detailed router ended with the same markers pass by pass (342, 70, 69, 2, 2, 0) in 17.1 minutes, the hold pass read setup +25.08 ps and chose the same swap (+30.55 ps), and 55,872 signal wires were kept. ``eco/eco_image.py`` on run 27's two DEFs gives the same 25 cells, 67 nets with changed pins and 58 other nets with moved wires, and the same pictures as run 26 byte for byte; ``runs/route.png`` is drawn from run 27's final database.
+
+``make handoff`` built and checked both releases' views and ended with::
+
+   handoff: release 1.2's LEF abstract equals release 1.1's
+
+Release 1.1's sign-off on the rebuilt start database, against run 24's record (four threads)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jabugo_bmd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with run 24's figures (setup 0.030215 ns, hold 0.009031 ns, 93.838 mW, 7,674.1 um2). Release 1.2's sign-off, against run 26's record (eight threads, 9.7 minutes)::
+
+   PASS  frozen       7 of 7 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jabugo_bmd-blank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with run 26's figures: setup 0.031008 ns, hold 0.008997 ns, 93.843 mW, 7,676.6 um2, 387,578 um of wire, 53,712 cells at synthesis.
+
+Own checks on run 27, release 1.2's database:
+
+- ``make scan-flush``: eight chains of 1,031 flops, each returning a flushed value inverted, 8,248 flops on a chain, ``FLUSH PASS``.
+- ``make clock-check``: insertion 331.0 ps and skew 41.9 ps at SS, port registers within 15.2 ps of the mean at SS and 10.5 ps at FF, every clock input at TT within 44.4 ps (registers), 15.9 ps (macros), 20.0 ps (clock gates) and 50.9 ps (tree cells).
+- ``make hold-buffers``: 1,949 hold buffers, 59 before 59 macro inputs and 107 before 107 scan inputs; the ECO's one buffer now counts.
+- ``make worst-paths``: the table below; ``runs/27_worst_paths.txt`` holds the worst ``func`` setup path at SS and hold path at FF in full.
+- ``make slvt-check``: 7.17% of 54,848 standard cells (limit 25%).
+- ``make two-instance`` on release 1.2's views: all 149 chained nets pass at SS, TT and FF, within 8.1 and 9.1 ps (setup and hold) of flat timing at SS, 5.9 and 5.8 ps at TT, 4.3 and 3.8 ps at FF.
+- ``make xcheck`` on the patched RTL: ``XCHECK PASS``.
+
+Worst paths
+~~~~~~~~~~~
+
+::
+
+   func SS, reset bound:  u_reset_sync_north/rst_sync_n$_DFF_PN0_/RESETN         1034.4  970.5   63.9 (MET)
+   func SS, setup:        u_gate_regs.u_icg/ENA                                  1068.5 1037.5   31.0 (MET)
+   func SS, hold:         u_decompressor.capture_data[32]$_DFFE_PP_/SI            334.7  357.5   22.8 (MET)
+   shift SS, reset bound: u_reset_sync_north/rst_sync_n$_DFF_PN0_/RESETN         3132.6 3068.7   63.9 (MET)
+   shift SS, setup:       u_stream_in.skid_data[1]$_DFFE_PP_/D                   5241.3 3141.4 2099.9 (MET)
+   shift SS, hold:        u_decompressor.capture_data[32]$_DFFE_PP_/SI            334.7  357.5   22.8 (MET)
+   func FF, reset bound:  u_reset_sync_north/rst_sync_n$_DFF_PN0_/RESETN          930.5  781.8  148.8 (MET)
+   func FF, setup:        u_halo.in_data_q[0][2]$_DFF_P_/D                       1045.6  844.1  201.5 (MET)
+   func FF, hold:         u_halo.in_data_q[0][66]$_DFF_P_/D                       241.1  250.1    9.0 (MET)
+   shift FF, reset bound: u_reset_sync_north/rst_sync_n$_DFF_PN0_/RESETN         3028.7 2879.9  148.8 (MET)
+   shift FF, setup:       u_stream_in.skid_data[1]$_DFFE_PP_/D                   5157.4 2891.5 2265.9 (MET)
+   shift FF, hold:        u_lane_select[9].u_select.gain_s2[2]$_DFF_P_/D          232.2  241.8    9.5 (MET)
+
+The worst ``func`` setup path at SS is release 1.1's, from ``u_parser.row_number[1]`` to the register clock gate's enable, at 31.0 ps against run 24's 30.2 ps. None of the listed worst paths ends at a register that the ECO added or changed. The worst ``shift`` hold path at FF is release 1.1's, 0.5 ps lower than in run 24.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1 as run 24 handed it off, and release 1.2 in run 27. Setup, hold, IR drop and power are sign-off's; release 1.1's column comes from run 27's sign-off of the rebuilt start database, whose recorded figures equal run 24's, and its power split from the same instance report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, run 24
+     - Release 1.2, run 27
+   * - Cells added, removed, moved, resized by the ECO (sign-off's ``frozen``)
+     - 
+     - 25, 5, 0, 1
+   * - Nets rerouted (sign-off), wires taken out (ECO log)
+     - 
+     - 127, of them 58 outside the change; 42 of 55,852
+   * - ECO minutes on eight threads, to the GDS
+     - 26.3 (release 1.1's ECO)
+     - 26.4 (detailed routing 17.1)
+   * - Setup at SS, TT, FF, ``func``
+     - +30.2, +142.7, +201.9 ps
+     - +31.0, +142.6, +201.5 ps
+   * - Hold at SS, TT, FF, ``func``
+     - +21.8, +16.8, +9.0 ps
+     - +22.8, +17.9, +9.0 ps
+   * - Setup at SS and hold at FF, ``shift``
+     - +2,099.6 ps, +10.0 ps
+     - +2,099.9 ps, +9.5 ps
+   * - Insertion and skew at SS (``make clock-check``)
+     - 331.0, 42.0 ps
+     - 331.0, 41.9 ps
+   * - Port registers from the mean, SS and FF
+     - 14.9, 10.4 ps
+     - 15.2, 10.5 ps
+   * - Clock slew at TT, registers and tree cells
+     - 44.4, 50.9 ps
+     - 44.4, 50.9 ps
+   * - Static IR drop, VDD and VSS
+     - 1.43%, 1.62%
+     - 1.43%, 1.62%
+   * - Power on the workload at TT
+     - 93.84 mW
+     - 93.84 mW (93.843)
+   * - of it fakeram cells (typical view), clock network, combinational, sequential
+     - 57.85, 10.77, 10.24, 14.98 mW
+     - 57.85, 10.77, 10.24, 14.98 mW
+   * - Standard-cell area (sign-off)
+     - 7,674.14 um2
+     - 7,676.56 um2
+   * - Cells without fill, taps and macros included
+     - 58,426
+     - 58,446
+   * - Scan chains (``make scan-flush``)
+     - 2 of 1,030 and 6 of 1,031 flops
+     - 8 of 1,031 flops
+   * - Hold buffers, before scan inputs (``make hold-buffers``)
+     - 1,948, 106
+     - 1,949, 107
+   * - Two-instance views against flat timing, setup and hold, SS, TT, FF
+     - 8.1 and 9.1, 5.9 and 5.8, 4.3 and 3.8 ps
+     - 8.1 and 9.1, 5.9 and 5.8, 4.3 and 3.8 ps
+   * - LEF abstract
+     - 
+     - equal to release 1.1's (``make handoff``)
+
+The ECO's cells add 2.42 um2 of standard-cell area and no power that the figures show at two decimals (the new flops toggle only on writes of address 7 and at strobes). The wire grew by 368 um.

@@ -258,3 +258,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,783
      - 58,446
+   * - :doc:`27_release`
+     - ``make signoff`` in one piece from a clean checkout at fbb0764, release 1.2: SIGNOFF PASS for both configurations and every own check passes
+     - +31.01
+     - 0
+     - +9.00
+     - 0
+     - 0
+     - 13,783
+     - 58,446
