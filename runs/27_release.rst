@@ -198,6 +198,14 @@ with run 24's figures (setup 0.030215 ns, hold 0.009031 ns, 93.838 mW, 7,674.1 u
 
 with run 26's figures: setup 0.031008 ns, hold 0.008997 ns, 93.843 mW, 7,676.6 um2, 387,578 um of wire, 53,712 cells at synthesis.
 
+Then, on the same build, ``signoff run signoff/jabugo_bmd_blank.toml --record`` (its own ``--out``, four threads, started beside our own checks, 17.8 minutes) wrote ``runs/signoff.csv`` with run 27's figures, which equal run 26's rows to the last digit written::
+
+   SIGNOFF PASS jabugo_bmd-blank: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and ``signoff run signoff/jabugo_bmd_blank.toml --release`` (its own ``--out``, eight threads), with that record in place::
+
+   (run under way at this commit; its verdict is added below when it ends)
+
 Own checks on run 27, release 1.2's database:
 
 - ``make scan-flush``: eight chains of 1,031 flops, each returning a flushed value inverted, 8,248 flops on a chain, ``FLUSH PASS``.
