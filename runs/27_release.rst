@@ -204,7 +204,11 @@ Then, on the same build, ``signoff run signoff/jabugo_bmd_blank.toml --record`` 
 
 and ``signoff run signoff/jabugo_bmd_blank.toml --release`` (its own ``--out``, eight threads), with that record in place::
 
-   (run under way at this commit; its verdict is added below when it ends)
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jabugo_bmd-blank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 10.4 minutes, from 22:58 to 23:09.
 
 Own checks on run 27, release 1.2's database:
 
