@@ -312,7 +312,7 @@ ORFS_BLANK := $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 eco-blank: $(BLANK_RESULTS)/8_eco.done
 
 $(BLANK_RESULTS)/8_eco.done: eco/blank_eco.tcl eco/blank.patch eco/derive_change.py eco/copy_paths.py \
-	flow/eco.tcl flow/vt_swaps.tcl $(BASE_RESULTS)/7_eco.done
+	flow/eco.tcl flow/vt_swaps.tcl flow/trunk_frames.tcl $(BASE_RESULTS)/7_eco.done
 	$(MAKE) eco-change
 	rm -f $(BLANK_RESULTS)/6_* $(BLANK_RESULTS)/7_* $(ECO_WORK)/seconds.txt
 	start=$$(date +%s); \
@@ -348,3 +348,16 @@ eco-image: eco-blank
 eco-restore-probe:
 	BMD_ECO_ROUTED=$(BLANK_RESULTS)/6_final.odb BMD_ECO_START=$(BASE_RESULTS)/6_final.odb \
 	  BMD_RESTORE_BOX="25000 15000 65000 80000" python3 eco/restore_rounds.py $(ECO_WORK)/restore
+
+# SECOND PROBE, NOT PART OF THE RELEASE
+# The ECO's netlist change routed in sessions in which every other net is special wiring
+# (eco/special_route.tcl), as flow variant blank_special. It stops the way run 28 records.
+SPECIAL_RESULTS := $(FLOW_WORK)/results/asap7/jabugo_bmd/blank_special
+.PHONY: eco-special-probe
+eco-special-probe: eco-change
+	mkdir -p $(SPECIAL_RESULTS) $(FLOW_WORK)/logs/asap7/jabugo_bmd/blank_special $(FLOW_WORK)/reports/asap7/jabugo_bmd/blank_special
+	for kind in odb sdc spef; do cp $(BASE_RESULTS)/6_final.$$kind $(SPECIAL_RESULTS)/6_eco_start.$$kind || exit 1; done
+	BMD_ECO_ROUTE=special BMD_ECO_CHANGE=$(ECO_WORK)/change.txt BMD_ECO_COPY=$(BLANK_RESULTS)/1_2_yosys.v \
+	  $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	  FLOW_VARIANT=blank_special NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/eco/blank_eco.tcl \
+	  RUN_LOG_NAME_STEM=8_1_eco_blank

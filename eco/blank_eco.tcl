@@ -720,67 +720,73 @@ foreach name [lsort [dict keys $reroute]] {
 global_route -end_incremental
 
 # ROUTE
-# Detailed routing can stop with DRT-1231 on a pin of a net outside the change, since it finds new
-# access points beside new cells; that net's wire is taken out, logged, and routing runs again.
-proc route_change {passes} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_blank_drc.rpt -verbose 1 -droute_end_iter $passes
-}
-proc markers {} {
-  set file [open $::env(REPORTS_DIR)/8_eco_blank_drc.rpt]
-  set count [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  return $count
-}
-source [file join [file dirname [file normalize [info script]]] .. flow trunk_frames.tcl]
+# With BMD_ECO_ROUTE=special the change is routed in sessions of their own, in which every other
+# net is special wiring (eco/special_route.tcl, a probe that is not part of the release).
+if {[info exists ::env(BMD_ECO_ROUTE)] && $::env(BMD_ECO_ROUTE) eq "special"} {
+  source [file join [file dirname [file normalize [info script]]] special_route.tcl]
+} else {
+  # Detailed routing can stop with DRT-1231 on a pin of a net outside the change, since it finds new
+  # access points beside new cells; that net's wire is taken out, logged, and routing runs again.
+  proc route_change {passes} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_blank_drc.rpt -verbose 1 -droute_end_iter $passes
+  }
+  proc markers {} {
+    set file [open $::env(REPORTS_DIR)/8_eco_blank_drc.rpt]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+  }
+  source [file join [file dirname [file normalize [info script]]] .. flow trunk_frames.tcl]
 
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $reroute [$net getName]]} {
-    $net setWireType FIXED
-    lappend held [$net getName]
-  }
-}
-set frames [trunk_frames $reroute]
-note "[llength $held] clock nets held as fixed, [llength $frames] frame blockages around the kept trunk wires."
-set route_log $::env(LOG_DIR)/8_eco_blank_route.log
-set extra {}
-for {set attempt 1} {1} {incr attempt} {
-  file delete $route_log
-  if {![catch {tee -file $route_log [list route_change 12]} message]} break
-  set file [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$attempt == 3 || ![llength $pins]} {
-    stop "detailed routing: $message"
-  }
-  foreach {line name} $pins {
-    set net [[[$block findInst [file dirname $name]] findITerm [file tail $name]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $reroute [$net getName]]} {
+      $net setWireType FIXED
+      lappend held [$net getName]
     }
-    dict set extra [$net getName] 1
-    note "$name has no access point: [$net getName] is routed again."
   }
-}
-foreach name $held {
-  [$block findNet $name] setWireType ROUTED
-}
-set left [markers]
-if {$left} {
-  stop "$left routing markers left after 12 passes (8_eco_blank_drc.rpt)."
-}
-if {[check_antennas]} {
-  repair_antennas
-  tee -file $route_log [list route_change 12]
-  if {[markers]} {
-    stop "[markers] routing markers left after the antenna repair."
+  set frames [trunk_frames $reroute]
+  note "[llength $held] clock nets held as fixed, [llength $frames] frame blockages around the kept trunk wires."
+  set route_log $::env(LOG_DIR)/8_eco_blank_route.log
+  set extra {}
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $route_log
+    if {![catch {tee -file $route_log [list route_change 12]} message]} break
+    set file [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$attempt == 3 || ![llength $pins]} {
+      stop "detailed routing: $message"
+    }
+    foreach {line name} $pins {
+      set net [[[$block findInst [file dirname $name]] findITerm [file tail $name]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+      dict set extra [$net getName] 1
+      note "$name has no access point: [$net getName] is routed again."
+    }
   }
+  foreach name $held {
+    [$block findNet $name] setWireType ROUTED
+  }
+  set left [markers]
+  if {$left} {
+    stop "$left routing markers left after 12 passes (8_eco_blank_drc.rpt)."
+  }
+  if {[check_antennas]} {
+    repair_antennas
+    tee -file $route_log [list route_change 12]
+    if {[markers]} {
+      stop "[markers] routing markers left after the antenna repair."
+    }
+  }
+  foreach frame $frames {
+    odb::dbObstruction_destroy $frame
+  }
+  note "Routed: [dict size $reroute] nets of the change and [dict size $extra] more for pin access; $destroyed wires taken out in all."
 }
-foreach frame $frames {
-  odb::dbObstruction_destroy $frame
-}
-note "Routed: [dict size $reroute] nets of the change and [dict size $extra] more for pin access; $destroyed wires taken out in all."
 
 # FILL
 filler_placement $::env(FILL_CELLS)
