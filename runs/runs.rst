@@ -267,3 +267,21 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,783
      - 58,446
+   * - :doc:`28_special_probe`
+     - ``make eco-special-probe``, first form: the change routed with every other net as special wiring, 3 kept nets moved; SIGNOFF FAIL on ``lvs``, ``routing`` and ``drc`` (shorts and corner spacings that the router does not check)
+     - +30.33
+     - 0
+     - +8.44
+     - 0
+     - 0 (router), 44 (sign-off's routing check)
+     - 13,783
+     - 58,446
+   * - :doc:`28_special_probe`
+     - ``jabugo_bmd-blank`` on run 27's database with the bench's write sweep: SIGNOFF PASS
+     - +31.01
+     - 0
+     - +9.00
+     - 0
+     - 0
+     - 13,783
+     - 58,446
