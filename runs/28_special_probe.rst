@@ -59,7 +59,7 @@ Attempt 3, second form
      -
      - 2 kept nets routed with the change, then the ECO stops
 
-Rounds 3 and 4 took 8 minutes each, since the keep-out boxes stand where the new wires reach their pins. The ECO stopped after 28.5 minutes with 12 kept nets routed with the change and markers left. The probe is no improvement on the second attempt (``make eco-restore-probe``, 21 kept nets moved), so release 1.2's ECO stays as it is, and ``eco_kept_wires`` stays in ``signoff/pending`` with its three attempts.
+Rounds 3 and 4 took 8 minutes each, since the keep-out boxes stand where the new wires reach their pins. The ECO stopped after 28.5 minutes with 12 kept nets routed with the change and markers left. ``make eco-special-probe`` at 0a6941e, with six threads, repeated every round's figures and stopped the same way after 34 minutes. The probe is no improvement on the second attempt (``make eco-restore-probe``, 21 kept nets moved), so release 1.2's ECO stays as it is, and ``eco_kept_wires`` stays in ``signoff/pending`` with its three attempts.
 
 Write sweep in the testbench
 ----------------------------
