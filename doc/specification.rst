@@ -718,3 +718,5 @@ Run 27, ``make signoff`` from a clean checkout at fbb0764, signed off release 1.
 - The detailed router also moved the wires of 58 other nets, 20 of them clock nets, while it mended markers beside the new wires, so sign-off counts 127 nets rerouted against the 134 of the bound above. The plan's target that every other net keeps its wires is missed. A probe on run 26's database that gives the moved nets their start wires back where the router's checker allows brought the count to 88, 21 outside the change, and is not in the release (the integration notes, section Known weaknesses). A third probe routes the change in a session where every other net is special wiring. In run 28 its first form moved 3 kept nets but failed sign-off's ``lvs``, ``routing`` and ``drc`` checks, and its second form, which checks each round as plain wiring, did not converge in four rounds.
 - Setup at SS is +31.0 ps and hold at FF +9.0 ps; power 93.84 mW and standard-cell area 7,676.56 um2 stay within release 1.1's bars. The LEF abstract equals release 1.1's.
 - The ECO took 26.4 minutes in run 27 on eight threads, 17.1 of them in detailed routing (25.8 and 16.2 in run 26).
+
+Run 29, ``make signoff`` from a clean checkout at 0a6941e with the testbench's write sweep, gave the same figures, and its ECO took 23.9 minutes.

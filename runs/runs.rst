@@ -285,3 +285,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,783
      - 58,446
+   * - :doc:`29_release`
+     - ``make signoff`` in one piece from a clean checkout at 0a6941e, release 1.2 with the bench's write sweep: SIGNOFF PASS for both configurations and every own check passes
+     - +31.01
+     - 0
+     - +9.00
+     - 0
+     - 0
+     - 13,783
+     - 58,446
