@@ -166,6 +166,7 @@ test: model-test cases-check xcheck
 	$(MAKE) -j2 function check-floorplan
 	$(MAKE) early
 	$(MAKE) eco-function
+	$(MAKE) eco-mutant-proof
 
 # SIGN-OFF SCRIPTS
 .PHONY: scan-flush clock-check routed-clock-check hold-classes hold-buffers scan-hold-causes hold-drift worst-paths \
@@ -244,7 +245,7 @@ routed-clock-check:
 # even when an earlier one fails, and any failure fails the target. SIGNOFF_CHECKS_1_1 are the
 # checks of release 1.1's flow before its ECO (make them with FLOW_VARIANT=base).
 SIGNOFF_CHECKS_1_1 := routed-clock-check hold-classes scan-hold-causes hold-drift
-SIGNOFF_CHECKS := scan-flush clock-check hold-buffers worst-paths slvt-check two-instance xcheck
+SIGNOFF_CHECKS := scan-flush clock-check hold-buffers worst-paths slvt-check two-instance xcheck eco-mutant-proof
 XCHECK_RTL ?= rtl
 .PHONY: signoff
 
@@ -285,6 +286,11 @@ eco-synth: eco-copy
 .PHONY: eco-function
 eco-function: eco-copy
 	signoff run signoff/jabugo_bmd_blank.toml --only lock,design,bench --out build/signoff/eco-function -j $(NUM_CORES)
+
+# Hand mutants of the patched RTL that the bench cannot tell apart, proven equivalent by Yosys
+.PHONY: eco-mutant-proof
+eco-mutant-proof: eco-copy
+	python3 eco/mutant_proof.py $(ECO_SRC) build/eco/mutants
 
 # The netlist change, derived by function: the copy's changed registers and their cones back to nets
 # of release 1.1's final netlist (eco/derive_change.py). No tool computes it.

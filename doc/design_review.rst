@@ -38,7 +38,7 @@ DR-15 to DR-19 came from a second review of the plan, which worked cases through
      - The register set's gate opens on register writes only, so during reset it passes no edge. ``RUN`` and ``STATUS`` stay X after power-up, and ``RUN`` stays 1 after a reset in mid-traffic. The decompressor and calibration gates fail the same way.
      - high
      - Every gate enable includes the synchronized reset, and the register set's enable includes every event that sets a ``STATUS`` bit.
-     - ``reset`` (reset in mid-traffic), which fails on a copy of the RTL without the reset term in the register set's gate enable. The four-state reset simulation is ``make xcheck``, which passed in run 13, but it passes on that copy as well, because the clock gate model's latch starts unknown and Icarus takes the clock's rise to X as an edge, so the reset reaches the gated flops anyway. Neither a testbench run nor ``make xcheck`` fails when the reset term is taken out of the lane, decompressor or calibration gate enables, so for those three gates the fix is not covered.
+     - ``reset`` (reset in mid-traffic), which fails on a copy of the RTL without the reset term in the register set's gate enable, and ``make xcheck``, whose gate model passes no edge on an unknown enable and fails on any gate whose enable is unknown at a clock edge from the fourth cycle of reset. It fails on copies without the term in the register set's or the decompressor's gate enable (run 31). The lane and calibration write gates clock only registers without a reset, so their copies pass, as they should.
    * - DR-5
      - A lane group gated by its input valid closes at t+16 while cycles 10 to 15 of the pass are still in stages 3 to 8. With the next strobe 17 cycles later, the formatter takes one word twice and the rest leave late.
      - medium

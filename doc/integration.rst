@@ -287,7 +287,6 @@ These are written for release 1.1, with run 24's figures, and hold for release 1
 - Sign-off's equivalence of the RTL and the netlist is no full proof. 4 of 31,979 compare points (the slot row registers) rest on 20,000 random cycles, the comparison holds ``scan_en`` at 0, and the ``scan_out`` ports are not compared. The scan chains are checked by ``make scan-flush`` instead.
 - The three SPEF files of the hand-off are one extraction, since the kit has one set of extraction rules.
 - Two testbench checks hold the RTL to its own cycle timing where the interface leaves it open, so a design change there can fail them without breaking the interface. The ``arith`` run expects a row that follows a long last beat to have its first payload beats taken with no stall but the one for its header's decision, and the ``halo`` run expects a west frame to be written in the two cycles after it is buffered while the decompressor writes its slot. They catch the two mutants that had survived every draw of the default seed (``place_valid_next`` stuck at 1, ``rx_wrote_odd`` stuck at 0).
-- The four-state reset simulation (``make xcheck``) passes on a copy of the RTL without the reset term in any clock gate's enable, since the gate model's latch starts unknown and Icarus counts the clock's rise to X as an edge. No check fails without that term in the lane, decompressor or calibration gates (DR-4).
 - The views' clock tree arcs and the ``rst_n`` setup arc carry no derates.
 - Setup keeps 30.2 ps and hold 9.0 ps at sign-off (run 24). Flat timing of two abutted instances reads hold 4 to 6 ps worse than the block alone, and the two-instance check times only the chained nets, so hold inside a block in flat timing of the pair was not compared.
 - The SLVT clock network and its extra buffers cost 2.9 mW over run 13's tree.
@@ -304,4 +303,4 @@ These are written for release 1.1, with run 24's figures, and hold for release 1
 - Each call of the detailed router does pin access for the whole block, so release 1.2's ECO spent 16.2 of its 25.8 minutes routing 67 nets (run 26). A change that needed a second routing call would pass 30 minutes. In a session where every other net is special wiring, one round of routing and pin access took about 3.5 minutes (run 28).
 - The ECO's hold buffers are placed by hand at the endpoint, since ``repair_timing -hold`` left the one miss of run 26 with ``RSZ-0064``. The script repairs only endpoints on nets of the change and stops on any other, so a miss that the change causes elsewhere (a start register whose clock leaf gains a load, say) stops the ECO instead of being mended.
 - The copy's synthesis maps most unchanged logic differently from release 1.1's, after ABC, so a change cannot be read as a structural difference of the two netlists; ``make eco-change`` derives it by simulating both from equal random states. A cut point is chosen by equal values over 262,144 patterns, and only sign-off's ``equiv`` proves it (6 of 6 items in run 26).
-- Two hand mutants of release 1.2's RTL survive the patched bench: ``blank_q`` loaded in every cycle, and the register decode on address bits 2:0. By reading the RTL both are equivalent, since ``blank_q`` is read only in the cycle after a strobe, when both forms hold the strobe cycle's value, and the parser passes no write at addresses 8 to 15. No test can tell them from the RTL, and no proof of that was run. A third, ``BLANK`` read live at the pair check, is caught by the run ``blank``. It places a strobe from 2 cycles before to 8 cycles after the acceptance of a write of ``BLANK`` and of one of ``RUN``, and requires both writes to be seen from the same offset, since a strobe samples the two together (2 on the RTL, 1 for ``BLANK`` on the mutant).
+- Two hand mutants of release 1.2's RTL survive the patched bench, because no test can tell them from the RTL: ``blank_q`` loaded in every cycle, and the register decode on address bits 2:0. ``make eco-mutant-proof`` proves each equivalent to the patched RTL with Yosys's ``equiv_simple`` and ``equiv_induct`` on the flat design (run 31). The proof treats the reset synchronizer's asynchronous flops as synchronous on both sides and takes the macros and clock gates as blackboxes whose pins are compared, and for the first mutant it leaves ``blank_q`` and ``zero_entry`` unmatched, since they differ in cycles where nothing reads them. A third mutant, ``BLANK`` read live at the pair check, is caught by the run ``blank``, and the same proof fails on it at ``pass_zero``. The run places a strobe from 2 cycles before to 8 cycles after the acceptance of a write of ``BLANK`` and of one of ``RUN``, and requires both writes to be seen from the same offset, since a strobe samples the two together (2 on the RTL, 1 for ``BLANK`` on the mutant).

@@ -31,6 +31,7 @@ module reset_xcheck_tb;
   logic [63:0] dose_data;
 
   integer failures = 0;
+  logic   gates_checked = 1'b0;
   integer cycle;
 
   jabugo_bmd dut (.*);
@@ -71,6 +72,8 @@ module reset_xcheck_tb;
     for (cycle = 0; cycle < 16; cycle = cycle + 1) begin
       @(negedge clk);
       check_gated("in reset");
+      if (cycle == 3)
+        gates_checked = 1'b1;
     end
     rst_n = 1'b1;
     for (cycle = 0; cycle < 32; cycle = cycle + 1) begin
