@@ -367,3 +367,33 @@ eco-special-probe: eco-change
 	  $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	  FLOW_VARIANT=blank_special NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/eco/blank_eco.tcl \
 	  RUN_LOG_NAME_STEM=8_1_eco_blank
+
+# FAULT RUNS, NOT PART OF THE RELEASE
+# make eco-fault FAULT=moved|repair|markers runs eco/blank_eco.tcl through eco/fault_run.tcl, which
+# makes one bad input, on a copy of the start database as flow variant blank_fault_FAULT. It passes
+# only when the ECO stops with the FLW-0971 line of that fault. The change list is derived only when
+# it is missing, not on every run as for the probe, so that the three faults can run side by side.
+FAULT ?=
+FAULT_VARIANT := blank_fault_$(FAULT)
+FAULT_RESULTS := $(FLOW_WORK)/results/asap7/jabugo_bmd/$(FAULT_VARIANT)
+FAULT_LOG := $(FLOW_WORK)/logs/asap7/jabugo_bmd/$(FAULT_VARIANT)/8_1_eco_blank.log
+FAULT_STOP_moved := [0-9]+ start cells moved or changed: .+
+FAULT_STOP_repair := repair added .+ outside the change\.
+FAULT_STOP_markers := [0-9]+ routing markers left after 12 passes \(8_eco_blank_drc\.rpt\)\.
+
+$(ECO_WORK)/change.txt:
+	$(MAKE) eco-change
+
+.PHONY: eco-fault
+eco-fault: eco $(ECO_WORK)/change.txt
+	test -n '$(FAULT_STOP_$(FAULT))' || { echo "eco-fault: FAULT must be moved, repair or markers"; exit 1; }
+	mkdir -p $(FAULT_RESULTS) $(dir $(FAULT_LOG)) $(FLOW_WORK)/reports/asap7/jabugo_bmd/$(FAULT_VARIANT)
+	rm -f $(FAULT_RESULTS)/6_* $(FAULT_LOG)
+	for kind in odb sdc spef; do cp $(BASE_RESULTS)/6_final.$$kind $(FAULT_RESULTS)/6_eco_start.$$kind || exit 1; done
+	if BMD_ECO_FAULT=$(FAULT) BMD_ECO_CHANGE=$(ECO_WORK)/change.txt BMD_ECO_COPY=$(BLANK_RESULTS)/1_2_yosys.v \
+	  $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	  FLOW_VARIANT=$(FAULT_VARIANT) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/eco/fault_run.tcl \
+	  RUN_LOG_NAME_STEM=8_1_eco_blank; then \
+	  echo "eco-fault: the ECO passed with fault $(FAULT)"; exit 1; fi
+	grep -E '^\[ERROR FLW-0971\] $(FAULT_STOP_$(FAULT))$$' $(FAULT_LOG) || \
+	  { echo "eco-fault: the ECO did not stop on fault $(FAULT) with its FLW-0971 line"; exit 1; }

@@ -294,6 +294,15 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,783
      - 58,446
+   * - :doc:`30_eco_stops`
+     - ``make eco-fault`` for the faults ``moved``, ``repair`` and ``markers``: release 1.2's ECO stops on each with its ``FLW-0971`` line
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`31_checks`
      - no layout step: ``make xcheck`` with a gate model that passes no edge on an unknown enable, and ``make eco-mutant-proof`` on the patched RTL
      -
