@@ -302,5 +302,6 @@ These are written for release 1.1, with run 24's figures, and hold for release 1
 - Release 1.2's ECO keeps the wires of most nets, not all. The detailed router mended the markers beside the new wires by moving the wires of 58 nets outside the change in run 26 (127 nets rerouted in all), 20 of them clock nets, although every clock net outside the change was held with the fixed wire type. The moves are local to the ECO's region, the tree's cells, places and sinks are unchanged, and sign-off's timing and routing checks pass on the result. A probe that gives the moved nets their start wires back after routing, round by round while the detailed router's checker finds no new marker, left 21 nets outside the change moved instead of 58 on run 26's database and passed sign-off's layout checks; it is not in release 1.2's ECO. A third probe (run 28, ``make eco-special-probe``) routes the change in a session of its own in which every other net is special wiring, and copies its wires back. The router then moved only 3 kept nets, but it does not check special wiring against a fixed cell or weigh its corners, so sign-off found 3 shorts of kept M2 wires across the new flops and 33 corner spacings between new and kept wires. Routing the crossing nets with the change and checking each round as plain wiring, with keep-out boxes at the corner markers, did not converge in four rounds.
 - Each call of the detailed router does pin access for the whole block, so release 1.2's ECO spent 16.2 of its 25.8 minutes routing 67 nets (run 26). A change that needed a second routing call would pass 30 minutes. In a session where every other net is special wiring, one round of routing and pin access took about 3.5 minutes (run 28).
 - The ECO's hold buffers are placed by hand at the endpoint, since ``repair_timing -hold`` left the one miss of run 26 with ``RSZ-0064``. The script repairs only endpoints on nets of the change and stops on any other, so a miss that the change causes elsewhere (a start register whose clock leaf gains a load, say) stops the ECO instead of being mended.
+- The ECO's stops on a moved start cell, a repair cell outside the change and markers left after routing fail on the bad inputs of ``make eco-fault`` (run 30). The repair check accepts a cell with an input on any net that the start database lacks, so a buffer put at the driver end of a start net, with the driver moved onto a new net, would pass it although that net's pins change. This was found by reading the script and was not run. The database itself refuses to move a locked cell, so the moved-cell stop catches a lock that is lifted or not restored, not a placer that ignores one.
 - The copy's synthesis maps most unchanged logic differently from release 1.1's, after ABC, so a change cannot be read as a structural difference of the two netlists; ``make eco-change`` derives it by simulating both from equal random states. A cut point is chosen by equal values over 262,144 patterns, and only sign-off's ``equiv`` proves it (6 of 6 items in run 26).
 - Two hand mutants of release 1.2's RTL survive the patched bench, because no test can tell them from the RTL: ``blank_q`` loaded in every cycle, and the register decode on address bits 2:0. ``make eco-mutant-proof`` proves each equivalent to the patched RTL with Yosys's ``equiv_simple`` and ``equiv_induct`` on the flat design (run 31). The proof treats the reset synchronizer's asynchronous flops as synchronous on both sides and takes the macros and clock gates as blackboxes whose pins are compared, and for the first mutant it leaves ``blank_q`` and ``zero_entry`` unmatched, since they differ in cycles where nothing reads them. A third mutant, ``BLANK`` read live at the pair check, is caught by the run ``blank``, and the same proof fails on it at ``pass_zero``. The run places a strobe from 2 cycles before to 8 cycles after the acceptance of a write of ``BLANK`` and of one of ``RUN``, and requires both writes to be seen from the same offset, since a strobe samples the two together (2 on the RTL, 1 for ``BLANK`` on the mutant).
