@@ -719,4 +719,4 @@ Run 27, ``make signoff`` from a clean checkout at fbb0764, signed off release 1.
 - Setup at SS is +31.0 ps and hold at FF +9.0 ps; power 93.84 mW and standard-cell area 7,676.56 um2 stay within release 1.1's bars. The LEF abstract equals release 1.1's.
 - The ECO took 26.4 minutes in run 27 on eight threads, 17.1 of them in detailed routing (25.8 and 16.2 in run 26).
 
-Run 29, ``make signoff`` from a clean checkout at 0a6941e with the testbench's write sweep, gave the same figures, and its ECO took 23.9 minutes.
+Run 29, ``make signoff`` from a clean checkout at 0a6941e with the testbench's write sweep, gave the same figures, and its ECO took 23.9 minutes. Run 32, at e67eba1 with our own checks extended, gave them again, and its ECO took 26.7 minutes.

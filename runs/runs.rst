@@ -312,3 +312,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      -
      -
      -
+   * - :doc:`32_release`
+     - ``make signoff`` in one piece from a clean checkout at e67eba1, release 1.2 with the extended own checks: SIGNOFF PASS for both configurations and every own check passes
+     - +31.01
+     - 0
+     - +9.00
+     - 0
+     - 0
+     - 13,783
+     - 58,446
