@@ -397,3 +397,43 @@ eco-fault: eco $(ECO_WORK)/change.txt
 	  echo "eco-fault: the ECO passed with fault $(FAULT)"; exit 1; fi
 	grep -E '^\[ERROR FLW-0971\] $(FAULT_STOP_$(FAULT))$$' $(FAULT_LOG) || \
 	  { echo "eco-fault: the ECO did not stop on fault $(FAULT) with its FLW-0971 line"; exit 1; }
+
+# FOURTH PROBE, NOT PART OF THE RELEASE
+# Release 1.2's ECO with every kept M2 wire near the new cells as a placement blockage while they
+# are placed (eco/clear_run.tcl), as flow variant blank_clear, through the final report. eco_image.py
+# then counts the nets outside the change whose wires the router moved, eco/restore_rounds.py gives
+# them their start wires back where the router's checker finds no new marker, and the result goes
+# through the ECO's last steps as flow variant blank_clear_restore. runs/eco_clear_block.png and
+# runs/eco_clear_zoom.png are its pictures.
+CLEAR_RESULTS := $(FLOW_WORK)/results/asap7/jabugo_bmd/blank_clear
+ORFS_CLEAR := $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=blank_clear NUM_CORES=$(NUM_CORES)
+CLEAR_RESTORE_RESULTS := $(FLOW_WORK)/results/asap7/jabugo_bmd/blank_clear_restore
+ORFS_CLEAR_RESTORE := $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=blank_clear_restore NUM_CORES=$(NUM_CORES)
+.PHONY: eco-clear-probe
+eco-clear-probe: eco $(ECO_WORK)/change.txt
+	mkdir -p $(CLEAR_RESULTS) $(FLOW_WORK)/logs/asap7/jabugo_bmd/blank_clear $(FLOW_WORK)/reports/asap7/jabugo_bmd/blank_clear
+	rm -f $(CLEAR_RESULTS)/6_*
+	for kind in odb sdc spef; do cp $(BASE_RESULTS)/6_final.$$kind $(CLEAR_RESULTS)/6_eco_start.$$kind || exit 1; done
+	BMD_ECO_CHANGE=$(ECO_WORK)/change.txt BMD_ECO_COPY=$(BLANK_RESULTS)/1_2_yosys.v \
+	  $(ORFS_CLEAR) run RUN_SCRIPT=$(CURDIR)/eco/clear_run.tcl RUN_LOG_NAME_STEM=8_1_eco_blank
+	$(ORFS_CLEAR) do-6_report
+	$(PYTHON_EXE) eco/eco_image.py $(BASE_RESULTS)/6_final.def $(CLEAR_RESULTS)/6_final.def \
+	  $(CLEAR_RESULTS)/eco_block.png $(CLEAR_RESULTS)/eco_zoom.png
+	BMD_ECO_ROUTED=$(CLEAR_RESULTS)/6_final.odb BMD_ECO_START=$(BASE_RESULTS)/6_final.odb \
+	  BMD_RESTORE_BOX="25000 15000 65000 80000" python3 eco/restore_rounds.py $(ECO_WORK)/restore_clear
+	mkdir -p $(CLEAR_RESTORE_RESULTS) $(FLOW_WORK)/logs/asap7/jabugo_bmd/blank_clear_restore \
+	  $(FLOW_WORK)/reports/asap7/jabugo_bmd/blank_clear_restore
+	rm -f $(CLEAR_RESTORE_RESULTS)/6_* $(CLEAR_RESTORE_RESULTS)/7_*
+	cp $(ECO_WORK)/restore_clear/restored.odb $(CLEAR_RESTORE_RESULTS)/6_1_fill.odb
+	cp $(CLEAR_RESULTS)/6_1_fill.sdc $(CLEAR_RESTORE_RESULTS)/6_1_fill.sdc
+	$(ORFS_CLEAR_RESTORE) do-6_report
+	cp $(CLEAR_RESTORE_RESULTS)/6_1_fill.sdc $(CLEAR_RESTORE_RESULTS)/6_final.sdc
+	BMD_ECO_PASS=hold $(ORFS_CLEAR_RESTORE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=8_2_eco_hold
+	test ! -f $(CLEAR_RESTORE_RESULTS)/7_eco_changed
+	if [ -f $(CLEAR_RESTORE_RESULTS)/7_eco_vt_swaps.txt ]; then \
+	  $(ORFS_CLEAR_RESTORE) run RUN_SCRIPT=$(CURDIR)/flow/vt_swaps.tcl RUN_LOG_NAME_STEM=8_3_vt_swaps || exit 1; fi
+	$(ORFS_CLEAR_RESTORE) do-gds
+	$(PYTHON_EXE) eco/eco_image.py $(BASE_RESULTS)/6_final.def $(CLEAR_RESTORE_RESULTS)/6_final.def \
+	  runs/eco_clear_block.png runs/eco_clear_zoom.png

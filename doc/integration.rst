@@ -299,7 +299,7 @@ These are written for release 1.1, with run 24's figures, and hold for release 1
 - The scan-input breakdown (``scripts/scan_hold_causes.tcl``) subtracts a hold chain's delay but does not add back the direct wire, so its slack without buffers reads up to a few ps low. The session preamble of the FF timing scripts (``hold_classes.tcl``, ``hold_endpoints.tcl``, ``scan_hold_causes.tcl``, ``worst_paths.tcl``) is repeated in each, and ``hold_endpoints.tcl`` repeats ``hold_classes.tcl``'s classes. ``flow/eco.tcl`` places the buffers of unbuffered input and output ports with two copies of the same seven lines.
 - OpenSTA's ``write_sdc`` wrote the derate lines of the two fakeram cells in a different order in runs 17 and 18, so the SS plain SDC files are not the same byte for byte from run to run, though their constraints are.
 - The fakeram cells in the GDS are empty, as in the kit. No chip-level router has read the abstract.
-- Release 1.2's ECO keeps the wires of most nets, not all. The detailed router mended the markers beside the new wires by moving the wires of 58 nets outside the change in run 26 (127 nets rerouted in all), 20 of them clock nets, although every clock net outside the change was held with the fixed wire type. The moves are local to the ECO's region, the tree's cells, places and sinks are unchanged, and sign-off's timing and routing checks pass on the result. A probe that gives the moved nets their start wires back after routing, round by round while the detailed router's checker finds no new marker, left 21 nets outside the change moved instead of 58 on run 26's database and passed sign-off's layout checks; it is not in release 1.2's ECO. A third probe (run 28, ``make eco-special-probe``) routes the change in a session of its own in which every other net is special wiring, and copies its wires back. The router then moved only 3 kept nets, but it does not check special wiring against a fixed cell or weigh its corners, so sign-off found 3 shorts of kept M2 wires across the new flops and 33 corner spacings between new and kept wires. Routing the crossing nets with the change and checking each round as plain wiring, with keep-out boxes at the corner markers, did not converge in four rounds.
+- Release 1.2's ECO keeps the wires of most nets, not all. The detailed router mended the markers beside the new wires by moving the wires of 58 nets outside the change in run 26 (127 nets rerouted in all), 20 of them clock nets, although every clock net outside the change was held with the fixed wire type. The moves are local to the ECO's region, the tree's cells, places and sinks are unchanged, and sign-off's timing and routing checks pass on the result. A probe that gives the moved nets their start wires back after routing, round by round while the detailed router's checker finds no new marker, left 21 nets outside the change moved instead of 58 on run 26's database and passed sign-off's layout checks; it is not in release 1.2's ECO. A third probe (run 28, ``make eco-special-probe``) routes the change in a session of its own in which every other net is special wiring, and copies its wires back. The router then moved only 3 kept nets, but it does not check special wiring against a fixed cell or weigh its corners, so sign-off found 3 shorts of kept M2 wires across the new flops and 33 corner spacings between new and kept wires. Routing the crossing nets with the change and checking each round as plain wiring, with keep-out boxes at the corner markers, did not converge in four rounds. A fourth probe (run 33, ``make eco-clear-probe``) keeps the new cells out of sites that a kept M2 wire crosses while they are placed, and then gives the moved nets their start wires back as the first probe does. All 37 moved nets took them back with no new marker, and sign-off's layout checks passed with 72 nets rerouted, which are the change's 67 and the 5 nets of the removed cells. It is not in release 1.2.
 - Each call of the detailed router does pin access for the whole block, so release 1.2's ECO spent 16.2 of its 25.8 minutes routing 67 nets (run 26). A change that needed a second routing call would pass 30 minutes. In a session where every other net is special wiring, one round of routing and pin access took about 3.5 minutes (run 28).
 - The ECO's hold buffers are placed by hand at the endpoint, since ``repair_timing -hold`` left the one miss of run 26 with ``RSZ-0064``. The script repairs only endpoints on nets of the change and stops on any other, so a miss that the change causes elsewhere (a start register whose clock leaf gains a load, say) stops the ECO instead of being mended.
 - The ECO's stops on a moved start cell, a repair cell outside the change and markers left after routing fail on the bad inputs of ``make eco-fault`` (run 30). The repair check accepts a cell with an input on any net that the start database lacks, so a buffer put at the driver end of a start net, with the driver moved onto a new net, would pass it although that net's pins change. This was found by reading the script and was not run. The database itself refuses to move a locked cell, so the moved-cell stop catches a lock that is lifted or not restored, not a placer that ignores one.

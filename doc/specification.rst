@@ -715,7 +715,7 @@ Release 1.2 results
 Run 27, ``make signoff`` from a clean checkout at fbb0764, signed off release 1.2 (``jabugo_bmd-blank``, SIGNOFF PASS) and release 1.1 again on the start database; the run record holds its figures beside run 26's.
 
 - The ECO added 25 cells (the 22 gates, the 2 registers and one hold buffer), removed 5 start cells and moved none. It took out 42 wires and routed the 67 nets of the change.
-- The detailed router also moved the wires of 58 other nets, 20 of them clock nets, while it mended markers beside the new wires, so sign-off counts 127 nets rerouted against the 134 of the bound above. The plan's target that every other net keeps its wires is missed. A probe on run 26's database that gives the moved nets their start wires back where the router's checker allows brought the count to 88, 21 outside the change, and is not in the release (the integration notes, section Known weaknesses). A third probe routes the change in a session where every other net is special wiring. In run 28 its first form moved 3 kept nets but failed sign-off's ``lvs``, ``routing`` and ``drc`` checks, and its second form, which checks each round as plain wiring, did not converge in four rounds.
+- The detailed router also moved the wires of 58 other nets, 20 of them clock nets, while it mended markers beside the new wires, so sign-off counts 127 nets rerouted against the 134 of the bound above. The plan's target that every other net keeps its wires is missed. A probe on run 26's database that gives the moved nets their start wires back where the router's checker allows brought the count to 88, 21 outside the change, and is not in the release (the integration notes, section Known weaknesses). A third probe routes the change in a session where every other net is special wiring. In run 28 its first form moved 3 kept nets but failed sign-off's ``lvs``, ``routing`` and ``drc`` checks, and its second form, which checks each round as plain wiring, did not converge in four rounds. A fourth probe (run 33) places the new cells only where no kept M2 wire crosses them and then gives the moved nets their start wires back. Sign-off then counts 72 nets rerouted, the 67 of the change and the 5 nets of the removed cells, so every other net keeps its wires, but the probe is not in the release.
 - Setup at SS is +31.0 ps and hold at FF +9.0 ps; power 93.84 mW and standard-cell area 7,676.56 um2 stay within release 1.1's bars. The LEF abstract equals release 1.1's.
 - The ECO took 26.4 minutes in run 27 on eight threads, 17.1 of them in detailed routing (25.8 and 16.2 in run 26).
 

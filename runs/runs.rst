@@ -321,3 +321,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,783
      - 58,446
+   * - :doc:`33_clear_probe`
+     - ``make eco-clear-probe``: the new cells placed clear of kept M2 wires, then the moved nets' start wires given back; sign-off's layout checks pass with 72 nets rerouted, none outside the change
+     - +30.48
+     - 0
+     - +9.02
+     - 0
+     - 0
+     - 13,783
+     - 58,446
