@@ -147,7 +147,7 @@ clean:
 	rm -rf $(FLOW_WORK)
 
 # VERIFICATION
-.PHONY: model-test cases-check xcheck function test
+.PHONY: model-test cases-check xcheck function mutant-proof test
 
 model-test:
 	python3 -m unittest discover -s model
@@ -161,12 +161,15 @@ xcheck:
 function:
 	signoff run signoff/jabugo_bmd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 
+# Hand mutants of BLANK's RTL that the bench cannot tell apart, proven equivalent by Yosys
+mutant-proof:
+	python3 tests/mutants/mutant_proof.py . build/mutants
+
 # The function checks and the flow to placement are independent, so CI runs them side by side.
 test: model-test cases-check xcheck
 	$(MAKE) -j2 function check-floorplan
 	$(MAKE) early
-	$(MAKE) eco-function
-	$(MAKE) eco-mutant-proof
+	$(MAKE) mutant-proof
 
 # SIGN-OFF SCRIPTS
 .PHONY: scan-flush clock-check routed-clock-check hold-classes hold-buffers scan-hold-causes hold-drift worst-paths \
@@ -245,7 +248,7 @@ routed-clock-check:
 # even when an earlier one fails, and any failure fails the target. SIGNOFF_CHECKS_1_1 are the
 # checks of release 1.1's flow before its ECO (make them with FLOW_VARIANT=base).
 SIGNOFF_CHECKS_1_1 := routed-clock-check hold-classes scan-hold-causes hold-drift
-SIGNOFF_CHECKS := scan-flush clock-check hold-buffers worst-paths slvt-check two-instance xcheck eco-mutant-proof
+SIGNOFF_CHECKS := scan-flush clock-check hold-buffers worst-paths slvt-check two-instance xcheck mutant-proof
 XCHECK_RTL ?= rtl
 .PHONY: signoff
 
@@ -287,10 +290,6 @@ eco-synth: eco-copy
 eco-function: eco-copy
 	signoff run signoff/jabugo_bmd_blank.toml --only lock,design,bench --out build/signoff/eco-function -j $(NUM_CORES)
 
-# Hand mutants of the patched RTL that the bench cannot tell apart, proven equivalent by Yosys
-.PHONY: eco-mutant-proof
-eco-mutant-proof: eco-copy
-	python3 eco/mutant_proof.py $(ECO_SRC) build/eco/mutants
 
 # The netlist change, derived by function: the copy's changed registers and their cones back to nets
 # of release 1.1's final netlist (eco/derive_change.py). No tool computes it.

@@ -28,7 +28,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=reset", "+test=errors", "+test=halo", "+test=chain", "+test=gaps", "+test=arith",
-                 "+test=late", "+test=ahead", "+test=startup", "+test=early", "+test=slots"]
+                 "+test=late", "+test=ahead", "+test=startup +next=early", "+test=slots", "+test=blank"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bmd_model.py",

@@ -29,6 +29,7 @@ TYPE_REGISTER = 4
 REG_CONTROL = 0
 REG_WINDOW_STEP = 5
 REG_STATUS = 6
+REG_BLANK = 7
 RUN = 1
 HALO_W_EN = 2
 HALO_E_EN = 4
@@ -347,6 +348,7 @@ class Slice:
 
     def _clear(self, cycle):
         self._control = 0
+        self._blank = 0
         self._bases = [0] * 4
         self._step = 0
         self._flag_events = [[] for _ in range(6)]
@@ -355,6 +357,7 @@ class Slice:
         self._pair = None
         self._pass_start = None
         self._pass_slots = set()
+        self._doubt = None          # last cycle of a pass that may or may not have started
         self._buffer = {'w': None, 'e': None}
         self._pending_frames = []
         self._dropping = True
@@ -397,15 +400,19 @@ class Slice:
         for index, (data, last) in enumerate(beats):
             self._beats.append((data & MASK64, bool(last), offered, index == 0))
 
-    def strobe(self, cycle, pass_index, pair_row):
+    def strobe(self, cycle, pass_index, pair_row, either=False):
+        """The pass's dose words, or None when it starts no pass. With `either`, a strobe that meets
+        a register write gives a tuple of the results it may have, oldest registers first, instead
+        of raising ScenarioError. Its flags must then agree on every side of the write."""
         self._enter_time(cycle)
         if self._last_strobe is not None and cycle <= self._last_strobe:
             raise ScenarioError('one strobe per cycle, in time order')
         self._last_strobe = cycle
         self._advance(cycle, cycle)
         self._processed = max(self._processed, cycle)
+        self._check_doubt(cycle, 'strobe')
         pass_index &= 3
-        sampled = self._sample(cycle, pass_index)
+        choices = self._sample(cycle, pass_index, either)
 
         # read pair step
         old_pair = self._pair
@@ -429,8 +436,31 @@ class Slice:
         # pass
         if self._pass_start is not None and cycle <= self._pass_start + PASS_CYCLES - 1:
             self._flag(STROBE_EARLY, cycle, cycle)
-            return None
-        control, base, step = sampled
+            return (None,) if either else None
+        if not either:
+            return self._start_pass(cycle, pass_index, pair, new, choices[0])
+
+        # Each choice runs on its own copy. Where only some of them start a pass, the copy that
+        # does is kept, and whatever the pass decides until its end raises ScenarioError.
+        trials = []
+        results = []
+        for registers in choices:
+            trial = copy.deepcopy(self)
+            result = trial._start_pass(cycle, pass_index, pair, new, registers)
+            trials.append(trial)
+            if result not in results:
+                results.append(result)
+        if any(trial._flag_events != trials[0]._flag_events for trial in trials):
+            raise ScenarioError(f'strobe {cycle}: its flags depend on the side of a register write it samples')
+        started = [trial for trial in trials if trial._pass_start == cycle]
+        kept = started[0] if started else trials[0]
+        self.__dict__.update(kept.__dict__)
+        if started and len(started) < len(trials):
+            self._doubt = cycle + PASS_CYCLES - 1
+        return tuple(results)
+
+    def _start_pass(self, cycle, pass_index, pair, new, registers):
+        control, base, step, blank = registers
         if not control & RUN:
             return None
         self._pass_start = cycle
@@ -446,6 +476,10 @@ class Slice:
             return [0] * PASS_CYCLES
         if None in readiness:
             raise ScenarioError(f'strobe {cycle}: a halo frame of the read pair was longer than three words')
+
+        # A blanked pass reads its entries like any other, but no word depends on them
+        if blank:
+            return [0] * PASS_CYCLES
 
         entries = [self._calibration[16 * pass_index + index] for index in range(PASS_CYCLES)]
         if any(entry is None or entry is UNCERTAIN for entry in entries):
@@ -579,6 +613,7 @@ class Slice:
                 self._flag(STREAM_ERROR, head.start_lo, done[1])
 
     def _row_packet(self, head, kind):
+        self._check_doubt(head.start_lo, 'row header')
         number = head.beats[0][0] & 0xFFFF
         index = number % 4
         slot = self._slots[index]
@@ -633,6 +668,7 @@ class Slice:
             return
 
         # A write waits for the pass in progress, at most 16 cycles.
+        self._check_doubt(head.start_lo, 'calibration write')
         span = count
         if self._pass_start is not None and self._pass_start + PASS_CYCLES > head.start_lo:
             span += self._pass_start + PASS_CYCLES - head.timing_lo
@@ -671,12 +707,14 @@ class Slice:
             self._step = data & 0xFF
         elif address == REG_STATUS:
             self._clear_flags(data & 0x3F, head.start_lo, head.start_hi)
+        elif address == REG_BLANK:
+            self._blank = data & 1
         else:
             self._flag(STREAM_ERROR, head.start_lo, head.start_hi)
         self._recent_writes.append((head.start_lo, head.start_hi, before, self._registers()))
 
     def _registers(self):
-        return self._control, tuple(self._bases), self._step
+        return self._control, tuple(self._bases), self._step, self._blank
 
     # READ PAIR
 
@@ -786,25 +824,39 @@ class Slice:
 
     # REGISTER SAMPLING
 
-    def _sample(self, cycle, pass_index):
+    def _sample(self, cycle, pass_index, either=False):
+        """The registers of the pass as (control, base, step, blank). With `either`, one set for
+        each side of every write that the strobe may meet, oldest first."""
         def used(registers):
-            control, bases, step = registers
+            control, bases, step, blank = registers
             if not control & RUN:
-                return (0,)
-            return control, bases[pass_index], step
+                return 0, 0, 0, 0
+            return control, bases[pass_index], step, blank
 
         self._recent_writes = [write for write in self._recent_writes
                                if write[1] + REGISTER_GUARD >= self._processed - FLAG_LAG]
-        for lo, hi, before, after in self._recent_writes:
-            if lo <= cycle <= hi + REGISTER_GUARD and used(before) != used(after):
+        choices = [used(self._registers())]
+        near = [write for write in self._recent_writes if write[0] <= cycle <= write[1] + REGISTER_GUARD]
+        if near:
+            choices = [used(near[0][2])]
+        for lo, hi, before, after in near:
+            if used(after) == choices[-1]:
+                continue
+            if not either:
                 raise ScenarioError(f'strobe {cycle} within {REGISTER_GUARD} cycles of a register write '
                                     f'at {lo}..{hi}')
-        return self._control, self._bases[pass_index], self._step
+            choices.append(used(after))
+        return choices
+
+    def _check_doubt(self, cycle, event):
+        if self._doubt is not None and cycle <= self._doubt:
+            raise ScenarioError(f'{event} at {cycle} meets a pass that may or may not have started')
 
     # HALO FRAMES IN
 
     def _process_frame(self, frame):
         self._processed = max(self._processed, frame.last)
+        self._check_doubt(frame.first, 'halo frame')
         side = frame.side
         bit = HALO_ENABLE[side]
         for lo, hi, before, after in self._recent_writes:

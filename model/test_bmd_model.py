@@ -537,5 +537,106 @@ class HaloTest(unittest.TestCase):
         self.assertEqual(model.frames_out('e'), [])
 
 
+# PASS BLANKING
+
+class BlankTest(unittest.TestCase):
+
+    def test_blanked_pass_and_the_next_one(self):
+        model = prepared()
+        model.packet(register_packet(7, 1), 2000)
+        self.assertEqual(model.strobe(2500, 0, 0), [0] * 16)
+        self.assertEqual(model.strobe(2516, 0, 0), [0] * 16)
+        self.assertEqual(model.status(), bit(ROWS_READY))
+        model.packet(register_packet(7, 0), 2520)
+        self.assertEqual(model.strobe(2532, 0, 0), [spread(3)] * 16)
+
+    def test_reserved_bits_are_ignored(self):
+        model = prepared()
+        model.packet(register_packet(7, 0xFFFFFFFE), 2000)
+        self.assertEqual(model.strobe(2500, 0, 0), [spread(3)] * 16)
+        model.packet(register_packet(7, 0x81), 2510)
+        self.assertEqual(model.strobe(2516, 0, 0), [0] * 16)
+        self.assertEqual(model.status(), bit(ROWS_READY))
+
+    def test_incomplete_pair_still_underruns(self):
+        model = prepared(grays=(3,))
+        model.packet(register_packet(7, 1), 2000)
+        self.assertEqual(model.strobe(2500, 0, 0), [0] * 16)
+        self.assertEqual(model.status(), bit(UNDERRUN))
+
+    def test_blanked_pass_needs_no_calibration(self):
+        model = Slice()
+        model.packet(null_packet(), 0)
+        model.packet(register_packet(7, 1), 0)
+        model.packet(register_packet(0, RUN), 0)
+        model.packet(row_packet(0, [3] * 4032), 10)
+        model.packet(row_packet(1, [4] * 4032), 400)
+        self.assertEqual(model.strobe(1000, 0, 0), [0] * 16)
+
+    def test_address_decode(self):
+        # Address 7 is a register now, 8 and 15 are still reserved and write nothing
+        model = prepared()
+        model.packet(register_packet(7, 0), 2000)
+        self.assertEqual(model.status(), bit(ROWS_READY))
+        model.packet(register_packet(8, 1), 2010)
+        model.packet(register_packet(15, 1), 2020)
+        self.assertEqual(model.status(), bit(STREAM_ERROR) | bit(ROWS_READY))
+        self.assertEqual(model.strobe(2500, 0, 0), [spread(3)] * 16)
+
+    def test_write_against_a_strobe(self):
+        # BLANK = 1 is accepted at 2,000 on an idle stream
+        model = prepared(grays=(3, 4))
+        model.packet(register_packet(7, 1), 2000)
+        with self.assertRaises(ScenarioError):
+            model.strobe(2004, 0, 0)
+        for cycle in range(2000, 2005):
+            model = prepared(grays=(3, 4))
+            model.packet(register_packet(7, 1), 2000)
+            self.assertEqual(model.strobe(cycle, 0, 0, either=True), ([spread(3)] * 16, [0] * 16))
+        model = prepared(grays=(3, 4))
+        model.packet(register_packet(7, 1), 2000)
+        self.assertEqual(model.strobe(2005, 0, 0, either=True), ([0] * 16,))
+        model = prepared(grays=(3, 4))
+        model.packet(register_packet(7, 1), 2000)
+        self.assertEqual(model.strobe(1999, 0, 0), [spread(3)] * 16)
+
+    def test_run_and_blank_are_sampled_together(self):
+        # BLANK = 1 at 2,000, then RUN = 1 at 2,001: the strobe starts no pass or a blanked one
+        model = prepared(control=0, grays=(3, 4))
+        model.packet(register_packet(7, 1), 2000)
+        model.packet(register_packet(0, RUN), 2001)
+        self.assertEqual(model.strobe(2003, 0, 0, either=True), (None, [0] * 16))
+        # Whether a pass runs until 2,018 is open, so a strobe then has no outcome
+        with self.assertRaises(ScenarioError):
+            model.strobe(2010, 1, 0)
+        model = prepared(control=0, grays=(3, 4))
+        model.packet(register_packet(7, 1), 2000)
+        model.packet(register_packet(0, RUN), 2001)
+        model.strobe(2003, 0, 0, either=True)
+        self.assertEqual(model.strobe(2019, 0, 0), [0] * 16)
+        self.assertEqual(model.status(), bit(ROWS_READY))
+
+    def test_flags_that_depend_on_the_write(self):
+        # A pass that may or may not start on an incomplete pair may or may not set UNDERRUN
+        model = prepared(control=0, grays=(3,))
+        model.packet(register_packet(0, RUN), 2000)
+        with self.assertRaises(ScenarioError):
+            model.strobe(2002, 0, 0, either=True)
+
+    def test_reset_clears_blank(self):
+        model = prepared()
+        model.packet(register_packet(7, 1), 2000)
+        self.assertEqual(model.strobe(2500, 0, 0), [0] * 16)
+        model.reset(2510)
+        model.packet(null_packet(), 2511)
+        model.packet(register_packet(1, 8), 2511)
+        model.packet(register_packet(5, 1), 2511)
+        model.packet(register_packet(0, RUN), 2511)
+        model.packet(row_packet(0, [3] * 4032), 2600)
+        model.packet(row_packet(1, [4] * 4032), 3000)
+        self.assertEqual(model.strobe(3400, 0, 0), [spread(3)] * 16)
+        self.assertEqual(model.status(), bit(ROWS_READY))
+
+
 if __name__ == '__main__':
     unittest.main()

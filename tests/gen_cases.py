@@ -19,6 +19,7 @@ CONTROL = 0
 WINDOW_BASE = 1
 WINDOW_STEP = 5
 STATUS = 6
+BLANK = 7
 RUN = 1
 HALO_W_EN = 2
 HALO_E_EN = 4
@@ -63,6 +64,8 @@ class Case:
         self.stream = []
         self.packets = []
         self.strobes = []
+        self.either = set()
+        self.sweeps = {}
         self.halo = {"w": [], "e": []}
         self.resets = []
         self.checkpoints = []
@@ -160,9 +163,20 @@ class Case:
     def write(self, address, data, at=None):
         return self.send(model.register_packet(address, data), at=at, note=f"write {address}")
 
-    def strobe(self, cycle, pass_index, pair, pair_row=None):
-        """A strobe naming the pair of rows `pair` and `pair` + 1. `pair_row` marks it as that pair's first step."""
+    def strobe(self, cycle, pass_index, pair, pair_row=None, either=False, sweep=None):
+        """A strobe naming the pair of rows `pair` and `pair` + 1. `pair_row` marks it as that pair's first step.
+
+        With `either` the strobe may meet a register write, and its pass is
+        checked against every outcome that the model allows. `sweep` is the
+        address of a write that stops the pass's doses and the strobe's
+        offset from that write's acceptance. The bench requires the same
+        outcome at each offset for every address swept.
+        """
         self.strobes.append((cycle, pass_index & 3, pair & 0xFFFF))
+        if either:
+            self.either.add(cycle)
+        if sweep is not None:
+            self.sweeps[cycle] = sweep
         if pair_row is not None:
             self.pair_start.setdefault(pair_row, cycle)
 
@@ -285,9 +299,15 @@ class Case:
                 side, first, words = payload
                 slice_model.halo_in(side, first, words)
             elif kind == "strobe":
-                words = slice_model.strobe(*payload)
-                if words is not None:
-                    self.passes.append((payload[0], list(words)))
+                if payload[0] in self.either:
+                    outcomes = slice_model.strobe(*payload, either=True)
+                else:
+                    outcomes = (slice_model.strobe(*payload),)
+                if any(words is not None for words in outcomes):
+                    self.passes.append((payload[0], outcomes))
+                if payload[0] in self.sweeps and len(outcomes) > 1:
+                    assert outcomes[0] and any(outcomes[0]) and not any(outcomes[-1] or []), \
+                        f"{self.name}: sweep strobe {payload[0]} must send doses before its write and none after"
                 if queued_late + model.STEP_GUARD < time:
                     self.collect_frames(slice_model)
             else:
@@ -328,11 +348,26 @@ class Case:
         strobes = sorted(self.strobes)
         for earlier, later in zip(strobes, strobes[1:]):
             assert earlier[0] < later[0], f"{self.name}: two strobes in cycle {later[0]}"
-        files["chain"] = [(cycle << 32) | (pass_index << 16) | pair for cycle, pass_index, pair in strobes]
+        chain = []
+        for cycle, pass_index, pair in strobes:
+            sweep = 0
+            if cycle in self.sweeps:
+                address, offset = self.sweeps[cycle]
+                assert -128 <= offset < 128, f"{self.name}: sweep offset {offset}"
+                sweep = ((offset & 0xFF) << 24) | (address << 20) | (1 << 19)
+            chain.append((cycle << 32) | sweep | (pass_index << 16) | pair)
+        files["chain"] = chain
 
+        # A pass that may also be absent or all zero says so in bits 21 and 22
         blocks = {}
         pass_entries = []
-        for cycle, words in self.passes:
+        for cycle, outcomes in self.passes:
+            shown = [list(words) for words in outcomes if words is not None]
+            words = next((words for words in shown if any(words)), shown[0])
+            absent = None in outcomes
+            zero = any(words) and [0] * PASS_CYCLES in shown
+            assert all(other == words or not any(other) for other in shown), \
+                f"{self.name}: strobe {cycle} has two outcomes with doses"
             count = PASS_CYCLES
             for low, _, _ in resets:
                 if cycle < low <= cycle + DOSE_DELAY + PASS_CYCLES - 1:
@@ -342,7 +377,7 @@ class Case:
             key = tuple(words)
             if key not in blocks:
                 blocks[key] = len(blocks)
-            pass_entries.append((cycle << 32) | (count << 16) | blocks[key])
+            pass_entries.append((cycle << 32) | (int(zero) << 22) | (int(absent) << 21) | (count << 16) | blocks[key])
         files["dose_pass"] = pass_entries
         files["dose_word"] = [word for block in blocks for word in block]
 
@@ -1452,8 +1487,149 @@ def slots_test():
     return case
 
 
+def blank_test():
+    case = Case("blank", seed=13)
+    rng = case.rng
+    neighbours = Neighbours(rng)
+    control = RUN | HALO_W_EN | HALO_E_EN
+    bases = [0, 5, 9, 14]
+    images = {row: run_row(rng, 4, 16) for row in range(4)}
+
+    def write(address, data, cycle):
+        assert cycle >= max(case.stream_late, case.offered), f"blank: write {address} at {cycle} meets the stream"
+        case.send(model.register_packet(address, data), at=cycle, prompt=(0,), note=f"write {address} at {cycle}")
+
+    def rows(numbers, east=True, after=0):
+        for number in numbers:
+            case.row(number, images[number], after=after)
+            case.frames(neighbours, number, west=case.row_late[number] + 30,
+                        east=case.row_late[number] + 12 if east else None)
+
+    # Normal passes, then blanked ones and back, each change written 6 cycles
+    # after a strobe. Bits 7:1 of BLANK are ignored.
+    ready = case.reset(0, 8)
+    bring_up(case, control, bases, 16, calibration(rng), at=ready + 1)
+    rows((0, 1))
+    chain = Chain(case, align(case.row_done[1] + SETTLE))
+    chain.hold(0, 2)
+    write(BLANK, 1, chain.cycle - 10)
+    chain.hold(0, 4)
+    write(BLANK, 0, chain.cycle - 10)
+    chain.hold(0, 1)
+    write(BLANK, 0xFFFFFFFF, chain.cycle - 10)
+    chain.hold(0, 1)
+    write(BLANK, 0xFFFFFFFE, chain.cycle - 10)
+    chain.hold(0, 2)
+    case.checkpoint(chain.cycle - 7)
+
+    # An early strobe starts no pass, so a BLANK write before it leaves the
+    # running pass as it started
+    start = chain.cycle
+    chain.hold(0, 1)
+    write(BLANK, 1, start + 2)
+    case.strobe(start + 10, 1, 0)
+    chain.cycle = start + 26
+    chain.hold(0, 1)
+    write(BLANK, 0, start + 28)
+    case.strobe(start + 36, 3, 0)
+    chain.cycle = start + 52
+    chain.hold(0, 1)
+    case.clear_status(chain.cycle + 4)
+
+    # BLANK toggled from 7 cycles before a strobe to 2 after it. From 4
+    # before to the strobe's own cycle the pass may take either value, but
+    # all 16 words take the same one.
+    strobe = max(chain.cycle, case.offered + 8) + 16
+    blank = 0
+    for index, offset in enumerate(range(-7, 3)):
+        blank ^= 1
+        write(BLANK, blank, strobe + offset)
+        case.strobe(strobe, index, 0, either=True)
+        strobe += 32
+
+    # RUN and BLANK are sampled in one cycle. Two writes in consecutive
+    # cycles meet a strobe 1 to 4 cycles after the first, so the pass may
+    # start or not, but never with one of the two values old and the other new.
+    sequences = (
+        ((control & ~RUN, 0), (BLANK, 1), (CONTROL, control)),      # no pass or a blanked one
+        ((control, 1), (CONTROL, control & ~RUN), (BLANK, 0)),       # a blanked pass or none
+        ((control, 0), (CONTROL, control & ~RUN), (BLANK, 1)),       # a normal pass or none
+    )
+    for (old_control, old_blank), first, second in sequences:
+        for delay in range(1, 5):
+            strobe += 16
+            write(CONTROL, old_control, strobe - 40)
+            write(BLANK, old_blank, strobe - 30)
+            write(*first, strobe - delay)
+            write(*second, strobe - delay + 1)
+            case.strobe(strobe, delay, 0, either=True)
+            strobe += 32
+
+    # Writes of BLANK to 1 and of RUN to 0, each from 2 cycles after its
+    # strobe to 8 before it, alone on an idle stream behind the same two
+    # writes. The strobe samples both registers together, so the bench
+    # requires the two writes to be seen at the same offsets.
+    for offset in range(-2, 9):
+        for address, data in ((BLANK, 1), (CONTROL, control & ~RUN)):
+            strobe += 32
+            write(CONTROL, control, strobe - 40)
+            write(BLANK, 0, strobe - 32)
+            write(address, data, strobe - offset)
+            case.strobe(strobe, 0, 0, either=True, sweep=(address, offset))
+            strobe += 32
+
+    # Address 7 sets no STREAM_ERROR, and 8 and 15 set it and leave BLANK at 0
+    strobe += 16
+    write(CONTROL, control, strobe - 40)
+    write(BLANK, 0, strobe - 30)
+    case.checkpoint(strobe - 19)
+    write(8, 1, strobe - 16)
+    write(15, 0xFF, strobe - 10)
+    case.strobe(strobe, 0, 0)
+    case.clear_status(strobe + 24)
+
+    # Reset in the middle of a blanked pass. Reset clears BLANK with the other
+    # registers, so the passes after it compute their doses again.
+    chain.cycle = max(strobe + 16, case.offered + 16)
+    write(BLANK, 1, chain.cycle - 10)
+    chain.hold(0, 2)
+    ready = case.reset(chain.cycle - 16 + 20, 4)
+    bring_up(case, control, bases, 16, None, at=ready + 1)
+    rows((0, 1))
+    chain = Chain(case, align(case.row_done[1] + SETTLE))
+    chain.hold(0, 3)
+
+    # Reset between passes, then a strobe in the first cycle after it and the
+    # first write that the block can take, which sets BLANK behind the null
+    # packet. The strobe names rows 65,534 and 65,535, so rows 0 and 1 find
+    # their slots free.
+    ready = case.reset(chain.cycle + 20, 3)
+    case.strobe(ready + 1, 0, 65534)
+    case.send(model.null_packet(), at=ready + 1, note="null after reset")
+    case.send(model.register_packet(BLANK, 1), note="BLANK behind the null")
+    bring_up(case, control, bases, 16, None, at=None, null=False)
+    rows((0, 1))
+    chain = Chain(case, align(case.row_done[1] + SETTLE))
+    first = chain.cycle
+    chain.hold(0, 2)
+    write(BLANK, 0, chain.cycle - 10)
+    chain.hold(0, 2)
+
+    # A blanked pass on an incomplete pair: row 3 gets no east frame, and
+    # UNDERRUN is set as before
+    rows((2,), after=first)
+    rows((3,), east=False)
+    chain.until(0, case.row_done[3] + SETTLE)
+    write(BLANK, 1, chain.cycle - 10)
+    last = chain.hold(2, 2)
+
+    case.end_cycle = last + 40
+    case.checkpoint(last + 36)
+    return case
+
+
 TESTS = [workload, reset_test, errors_test, halo_test, chain_test, gaps_test, arith_test, late_test, ahead_test,
-         startup_test, early_test, slots_test]
+         startup_test, early_test, slots_test, blank_test]
 
 
 def generate(folder):

@@ -24,7 +24,7 @@ copy = Path(sys.argv[1])
 work = Path(sys.argv[2])
 design = json.loads((copy / 'design.json').read_text())
 top = design['top']
-stubs = here / 'mutants' / 'macro_stubs.sv'
+stubs = here / 'macro_stubs.sv'
 
 
 def sources(rtl):
@@ -50,7 +50,7 @@ def prove(name):
     folder = work / name
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree(copy / 'rtl', folder / 'rtl')
-    patch = here / 'mutants' / f'{name}.patch'
+    patch = here / f'{name}.patch'
     with open(patch) as stream:
         applied = subprocess.run(['patch', '-p1', '--no-backup-if-mismatch', '-d', str(folder)],
                                  stdin=stream, capture_output=True, text=True)
