@@ -27,8 +27,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=reset", "+test=errors", "+test=halo", "+test=chain", "+test=gaps", "+test=arith",
-                 "+test=late", "+test=ahead", "+test=startup +next=early", "+test=slots", "+test=blank"]
+    "plusargs": ["+test=workload", "+test=reset", "+test=errors", "+test=halo +next=blank", "+test=chain +next=gaps",
+                 "+test=arith", "+test=late +next=ahead", "+test=startup +next=early,slots", "+test=cal_reset",
+                 "+test=behind", "+test=pace", "+test=late_drop"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bmd_model.py",

@@ -381,10 +381,13 @@ class Slice:
             if frame.first <= cycle:
                 raise ScenarioError(f'halo frame from cycle {frame.first} runs into the reset at {cycle}')
 
+        # A calibration packet whose last beat may still be on the port at the reset is cut, and
+        # every entry it names is open. One accepted whole is written through the reset.
         cut = set()
         for serial, done_hi, addresses in self._in_flight:
             if done_hi >= cycle:
                 cut.add(serial)
+            if addresses and done_hi - 1 >= cycle:
                 for address in addresses:
                     self._calibration[address] = UNCERTAIN
         for side in SIDES:
@@ -634,7 +637,11 @@ class Slice:
         words, whole, error = decode_row(kind, payload)
         extra = max(0, len(head.beats) - (OWN_WORDS + 1))
         done_hi = head.timing_hi + ROW_SPAN + extra
-        self._finish(head, ROW_STREAM + extra)
+        # Literal and late rows take one beat a cycle. A run-coded row keeps to the encoder's bound.
+        if kind == TYPE_LITERAL_ROW or decision == LATE:
+            self._finish(head, len(head.beats))
+        else:
+            self._finish(head, ROW_STREAM + extra)
         if error:
             self._flag(STREAM_ERROR, head.start_lo, done_hi)
 

@@ -637,6 +637,98 @@ class BlankTest(unittest.TestCase):
         self.assertEqual(model.strobe(3400, 0, 0), [spread(3)] * 16)
         self.assertEqual(model.status(), bit(ROWS_READY))
 
+class StreamTimingTest(unittest.TestCase):
+
+    @staticmethod
+    def restart(model, cycle):
+        # Registers and rows 0 and 1 again after a reset, then pass 0
+        model.packet(null_packet(), cycle)
+        model.packet(register_packet(1, 8), cycle)
+        model.packet(register_packet(5, 1), cycle)
+        model.packet(register_packet(0, RUN), cycle)
+        model.packet(row_packet(0, [3] * 4032), cycle + 100)
+        model.packet(row_packet(1, [4] * 4032), cycle + 500)
+        return model.strobe(cycle + 900, 0, 0)
+
+    def test_calibration_accepted_whole_survives_a_reset(self):
+        # Gain 255 on gray 3: v = 768, P = 195,840, (195,840 + 16,384) >> 15 = 6
+        entry = [[lane_field(255, 0, 0)] * 16]
+        model = prepared(control=0, grays=())
+        model.packet(calibration_packet(3, entry), 2000)
+        # The last beat is accepted at 2,008, so a reset from 2,009 keeps the entry
+        model.reset(2009)
+        self.assertEqual(self.restart(model, 2020), [spread(3)] * 3 + [spread(6)] + [spread(3)] * 12)
+
+        model = prepared(control=0, grays=())
+        model.packet(calibration_packet(3, entry), 2000)
+        model.reset(2008)
+        with self.assertRaises(ScenarioError):
+            self.restart(model, 2020)
+
+    def test_calibration_behind_a_pass_survives_a_reset(self):
+        entry = [[lane_field(255, 0, 0)] * 16]
+        for reset, kept in ((2025, True), (2024, False)):
+            model = prepared(grays=(3, 4))
+            self.assertIsNotNone(model.strobe(2000, 1, 0))
+            model.packet(register_packet(0, 0), 2001)
+            # Header at 2,002, and the eighth beat waits until the pass ends at 2,015: the last
+            # beat is accepted by 2,002 + 8 + 14
+            model.packet(calibration_packet(3, entry), 2001)
+            model.reset(reset)
+            if kept:
+                self.assertEqual(self.restart(model, 2040)[3], spread(6))
+            else:
+                with self.assertRaises(ScenarioError):
+                    self.restart(model, 2040)
+
+    def test_literal_row_takes_253_cycles(self):
+        model = prepared(control=0, grays=())
+        model.strobe(900, 0, 0)
+        model.packet(literal_row_packet(7, [5] * 4032), 1000)
+        model.packet([(header(2, 6), True)], 1000)
+        # Row 6's header is accepted at 1,253, so a step at 1,258 that makes it late cuts it
+        self.assertIsNone(model.strobe(1258, 0, 5))
+        self.assertEqual(model.status() & (bit(UNDERRUN) | bit(STREAM_ERROR)), bit(STREAM_ERROR))
+
+        model = prepared(control=0, grays=())
+        model.strobe(900, 0, 0)
+        model.packet(literal_row_packet(7, [5] * 4032), 1000)
+        model.packet([(header(2, 6), True)], 1000)
+        with self.assertRaises(ScenarioError):
+            model.strobe(1257, 0, 5)
+
+    def test_late_row_takes_one_beat_a_cycle(self):
+        late = row_packet(50, [6] * 4032)
+        self.assertEqual(len(late), 33)
+        for cycle, result in ((1038, [0] * 16), (1037, None)):
+            model = prepared(control=0, grays=())
+            model.strobe(900, 0, 100)
+            model.packet(late, 1000)
+            model.packet(register_packet(0, RUN), 1000)
+            # RUN = 1 is accepted at 1,033 behind the 33 beats of the late row
+            if result is None:
+                with self.assertRaises(ScenarioError):
+                    model.strobe(cycle, 0, 100)
+            else:
+                self.assertEqual(model.strobe(cycle, 0, 100), result)
+            self.assertEqual(model.status() & bit(UNDERRUN), bit(UNDERRUN))
+
+    def test_write_behind_a_run_coded_row(self):
+        # Row 2 takes 33 to 256 cycles of the stream, and the write behind it acts at its acceptance
+        def behind():
+            model = prepared(grays=(3, 4))
+            model.packet(row_packet(2, [5] * 4032), 2000)
+            model.packet(register_packet(1, 250), 2000)
+            return model
+
+        self.assertEqual(behind().strobe(2032, 0, 0), [spread(3)] * 16)
+        with self.assertRaises(ScenarioError):
+            behind().strobe(2100, 0, 0)
+        with self.assertRaises(ScenarioError):
+            behind().strobe(2260, 0, 0)
+        self.assertEqual(behind().strobe(2261, 0, 0)[4:], [0] * 12)
+
+
 
 if __name__ == '__main__':
     unittest.main()

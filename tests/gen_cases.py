@@ -69,6 +69,7 @@ class Case:
         self.halo = {"w": [], "e": []}
         self.resets = []
         self.checkpoints = []
+        self.anchors = {"reset": {}, "strobe": {}, "status": {}}
         self.stream_free = 0
         self.stream_late = 0
         self.rows_settle = 0
@@ -94,6 +95,20 @@ class Case:
         self.last_reset = low
         self.stream_late = low + length
         return low + length
+
+    def reset_after(self, entry, delay, length, latest, frames_from=None):
+        """rst_n low for `length` cycles from `delay` cycles after stream entry `entry` is accepted.
+
+        The model and the rest of the case see the fall at `latest`, the last
+        cycle in which it can come.
+        """
+        if frames_from is None:
+            frames_from = max(0, latest - 300)
+        self.resets.append((latest, latest + length, frames_from))
+        self.anchors["reset"][latest] = (entry, delay, length)
+        self.last_reset = latest
+        self.stream_late = latest + length
+        return latest + length
 
     def send(self, beats, at=None, after=0, gap=0.0, pause=0.0, stand_in=None, stand_in_at=None, prompt=(), note=""):
         """Queue a packet. `after` is the step that frees its slot, `gap` the chance of an idle cycle before a beat.
@@ -137,6 +152,7 @@ class Case:
                 if self.rng.random() < pause:
                     gaps[index] = self.rng.randint(2, 6)
         paused = sum(gaps) if pause else 0
+        entry = len(self.stream) + 1
         for index, ((data, last), idle) in enumerate(zip(beats, gaps)):
             self.stream.append(("beat", data, last, idle, index in prompt))
 
@@ -150,7 +166,8 @@ class Case:
         settled = start_late + (model.ROW_SPAN + extra if row else span) + paused
         self.packets.append({"offered": self.offered, "model_offered": stand_in_at or self.offered,
                              "beats": beats, "model": stand_in or beats, "note": note,
-                             "late": start_late, "start": start, "after": after, "settled": settled})
+                             "late": start_late, "start": start, "after": after, "settled": settled,
+                             "entry": entry})
         if paused:
             self.hold_stream(self.stream_late)
         return start, end, start_late
@@ -163,16 +180,20 @@ class Case:
     def write(self, address, data, at=None):
         return self.send(model.register_packet(address, data), at=at, note=f"write {address}")
 
-    def strobe(self, cycle, pass_index, pair, pair_row=None, either=False, sweep=None):
+    def strobe(self, cycle, pass_index, pair, pair_row=None, either=False, sweep=None, anchor=None):
         """A strobe naming the pair of rows `pair` and `pair` + 1. `pair_row` marks it as that pair's first step.
 
         With `either` the strobe may meet a register write, and its pass is
         checked against every outcome that the model allows. `sweep` is the
         address of a write that stops the pass's doses and the strobe's
         offset from that write's acceptance. The bench requires the same
-        outcome at each offset for every address swept.
+        outcome at each offset for every address swept. With `anchor`, a
+        stream entry and an offset, the bench strobes that many cycles after
+        the entry is accepted, and `cycle` is where the model sees it.
         """
         self.strobes.append((cycle, pass_index & 3, pair & 0xFFFF))
+        if anchor is not None:
+            self.anchors["strobe"][cycle] = anchor
         if either:
             self.either.add(cycle)
         if sweep is not None:
@@ -254,8 +275,10 @@ class Case:
                 return cycle
             cycle += 1
 
-    def checkpoint(self, cycle, mask=ALL_FLAGS):
+    def checkpoint(self, cycle, mask=ALL_FLAGS, anchor=None):
         self.checkpoints.append((cycle, mask))
+        if anchor is not None:
+            self.anchors["status"][cycle] = anchor
 
     # EXPECTED DATA
     def expect(self):
@@ -312,7 +335,9 @@ class Case:
                     self.collect_frames(slice_model)
             else:
                 cycle, mask = payload
-                for packet in self.packets:
+                # An anchored checkpoint is placed by its event, not by the packets around it
+                settled = [] if cycle in self.anchors["status"] else self.packets
+                for packet in settled:
                     if packet["offered"] < cycle and packet["after"] <= cycle:
                         assert packet["settled"] + model.FLAG_LAG < cycle, \
                             f"{self.name}: checkpoint {cycle} before {packet['note']} has settled"
@@ -334,7 +359,13 @@ class Case:
         files["meta"] = [self.end_cycle, self.flags]
 
         resets = sorted(self.resets)
-        files["reset"] = [(frames_from << 64) | (low << 32) | high for low, high, frames_from in resets]
+        files["reset"] = []
+        for low, high, frames_from in resets:
+            if low in self.anchors["reset"]:
+                entry, delay, length = self.anchors["reset"][low]
+                files["reset"].append((1 << 95) | (frames_from << 64) | (entry << 32) | (delay << 16) | length)
+            else:
+                files["reset"].append((frames_from << 64) | (low << 32) | high)
 
         stream = []
         for entry in self.stream:
@@ -349,13 +380,21 @@ class Case:
         for earlier, later in zip(strobes, strobes[1:]):
             assert earlier[0] < later[0], f"{self.name}: two strobes in cycle {later[0]}"
         chain = []
+        chain_entry = {}
         for cycle, pass_index, pair in strobes:
             sweep = 0
             if cycle in self.sweeps:
                 address, offset = self.sweeps[cycle]
                 assert -128 <= offset < 128, f"{self.name}: sweep offset {offset}"
                 sweep = ((offset & 0xFF) << 24) | (address << 20) | (1 << 19)
-            chain.append((cycle << 32) | sweep | (pass_index << 16) | pair)
+            timing = cycle << 32
+            if cycle in self.anchors["strobe"]:
+                entry, offset = self.anchors["strobe"][cycle]
+                assert 1 <= offset < 128 and (cycle not in self.sweeps or self.sweeps[cycle][1] == offset), \
+                    f"{self.name}: anchored strobe {cycle} offset {offset}"
+                timing = (entry << 32) | ((offset & 0xFF) << 24) | (1 << 18)
+            chain.append(timing | sweep | (pass_index << 16) | pair)
+            chain_entry[cycle] = len(chain)
         files["chain"] = chain
 
         # A pass that may also be absent or all zero says so in bits 21 and 22
@@ -377,7 +416,10 @@ class Case:
             key = tuple(words)
             if key not in blocks:
                 blocks[key] = len(blocks)
-            pass_entries.append((cycle << 32) | (int(zero) << 22) | (int(absent) << 21) | (count << 16) | blocks[key])
+            timing = cycle << 32
+            if cycle in self.anchors["strobe"]:
+                timing = (chain_entry[cycle] << 32) | (1 << 23)
+            pass_entries.append(timing | (int(zero) << 22) | (int(absent) << 21) | (count << 16) | blocks[key])
         files["dose_pass"] = pass_entries
         files["dose_word"] = [word for block in blocks for word in block]
 
@@ -395,7 +437,14 @@ class Case:
                 for (tag, first, second), optional in self.frames[side]
             ]
 
-        files["status"] = [(cycle << 32) | (mask << 8) | value for cycle, mask, value in self.status_expected]
+        files["status"] = []
+        for cycle, mask, value in self.status_expected:
+            timing = cycle << 32
+            if cycle in self.anchors["status"]:
+                entry, offset = self.anchors["status"][cycle]
+                assert 0 <= offset < 256, f"{self.name}: anchored checkpoint {cycle} offset {offset}"
+                timing = (entry << 32) | (offset << 16) | (1 << 15)
+            files["status"].append(timing | (mask << 8) | value)
 
         for name, entries in files.items():
             if name in DEPTH:
@@ -1627,9 +1676,200 @@ def blank_test():
     case.checkpoint(last + 36)
     return case
 
+def cal_reset_test():
+    case = Case("cal_reset", seed=14)
+    rng = case.rng
+    images = {row: random_row(rng) for row in range(2)}
+
+    def entry():
+        return [model.lane_field(rng.randint(192, 255), rng.randrange(16), rng.randrange(-128, 128))
+                for _ in range(16)]
+
+    def cut_after(packet, delay, wait):
+        """A reset `delay` cycles after the packet's last beat is accepted, which takes at most `wait` cycles more."""
+        start, _, start_late = case.send(packet, note=f"entry {packet[0][0] & 63} before a reset")
+        last = len(case.stream)
+        latest = start_late + len(packet) - 1 + wait + delay
+        return case.reset_after(last, delay, 3, latest)
+
+    # The old table gains lie well below the new entries, so the dose words
+    # of pass 0 show which entry each pass cycle read
+    ready = case.reset(0, 8)
+    bring_up(case, 0, [2, 0, 0, 0], 1, calibration(rng, gains=range(64, 112)), at=ready + 1)
+
+    # One-entry packets on an idle stream, the reset 1 to 3 cycles after
+    # the last beat
+    for address, delay in ((5, 1), (11, 2), (15, 3)):
+        case.hold_stream(case.quiet() + 20)
+        ready = cut_after(model.calibration_packet(address, [entry()]), delay, 0)
+        case.send(model.null_packet(), at=ready + 1, note="null after reset")
+
+    # The same behind a pass. The eighth beat waits until the pass has ended,
+    # and the reset comes 1 to 5 cycles after it is accepted.
+    for address, delay in ((0, 1), (3, 2), (8, 3), (12, 4), (14, 5)):
+        case.write(CONTROL, RUN, at=case.quiet() + 20)
+        strobe = case.mid(case.quiet() + 8)
+        case.strobe(strobe, 1, 0)
+        case.write(CONTROL, 0, at=strobe + 1)
+        ready = cut_after(model.calibration_packet(address, [entry()]), delay, PASS_CYCLES)
+        case.send(model.null_packet(), at=ready + 20, note="null after reset")
+
+    # Rows and a pass 0 that reads every entry
+    bring_up(case, RUN, [2, 0, 0, 0], 1, None, at=None, null=False)
+    for row in range(2):
+        case.row(row, images[row])
+    last = align(case.row_done[1] + SETTLE)
+    case.strobe(last, 0, 0)
+    case.strobe(last + PASS_CYCLES, 1, 0)
+
+    case.end_cycle = last + 80
+    case.checkpoint(last + 76)
+    return case
+
+
+def behind_test():
+    case = Case("behind", seed=15)
+    rng = case.rng
+    table = [[model.lane_field(128, 0, -128)] * 16 for _ in range(64)]
+    images = {row: random_row(rng) for row in range(2)}
+    bases = [0, 5, 9, 14]
+
+    # Row 2 has 252 runs of 16 pixels, so each payload beat takes eight
+    # cycles to decode and the last one is still being written when the
+    # packet behind it is accepted
+    codes = [((7 * index) % 16) << 4 | 15 for index in range(252)]
+    row_two = run_code_packet(2, codes)
+    assert len(row_two) == 33
+
+    def behind(packet, note, stand_in=None):
+        """The packet right behind row 2. The model gets it once row 2 has surely left the stream."""
+        case.row_beats(2, row_two, note="row 2 ahead of a packet")
+        model_at = case.stream_late
+        case.send(packet, stand_in=stand_in, stand_in_at=model_at, note=note)
+        return case.packets[-1]["entry"], model_at
+
+    def restart():
+        ready = case.reset(case.quiet() + 80, 4)
+        case.send(model.null_packet(), at=ready + 1, note="null after reset")
+        return ready
+
+    # With x offset -128, y fraction 0 and gain 128, lane l doses pixel l of
+    # window word W of the lower row, so each pass shows the base it used
+    ready = case.reset(0, 8)
+    bring_up(case, 0, bases, 8, table, at=ready + 1)
+
+    # With RUN at 0, a short literal row 65,535 behind row 2, made late by a
+    # strobe 5 to 8 cycles after its header. The row is taken and cut, with
+    # no UNDERRUN. Its words 2 and 3 are zero pixels, so either way its
+    # frames carry zero words, and the model gets a header without payload.
+    for offset in range(5, 9):
+        restart()
+        pixels = [0] * 32 + random_row(rng)[32:]
+        beats = model.literal_row_packet(65535, pixels)[:21]
+        beats[-1] = (beats[-1][0], True)
+        entry, model_at = behind(beats, "row 65535 behind row 2", stand_in=[((2 << 60) | 65535, True)])
+        case.strobe(model_at + offset, 0, 0, anchor=(entry, offset))
+        case.hold_stream(model_at + offset + 1)
+        case.checkpoint(case.mid(case.quiet() + model.FLAG_LAG + 2), mask=UNDERRUN)
+
+    # A reserved type 9 behind row 2 sets STREAM_ERROR within 8 cycles
+    restart()
+    clean = case.mid(case.quiet() + model.FLAG_LAG + 2)
+    case.checkpoint(clean)
+    case.hold_stream(clean + 1)
+    entry, model_at = behind([((9 << 60) | 0x55, True)], "type 9 behind row 2")
+    case.checkpoint(model_at + model.FLAG_LAG, mask=STREAM_ERROR, anchor=(entry, model.FLAG_LAG))
+    case.hold_stream(model_at + 40)
+
+    # WINDOW_BASE[1] = 40 behind row 2, and a pass of pass 1 from 5 to 8
+    # cycles after the write's acceptance
+    for offset in range(5, 9):
+        restart()
+        bring_up(case, RUN, bases, 8, None, at=None, null=False)
+        for row in range(2):
+            case.row(row, images[row])
+        entry, model_at = behind(model.register_packet(WINDOW_BASE + 1, 40), "WINDOW_BASE[1] behind row 2")
+        case.strobe(model_at + offset, 1, 0, anchor=(entry, offset))
+        case.hold_stream(model_at + offset + 40)
+
+    case.end_cycle = case.quiet() + 40
+    case.checkpoint(case.end_cycle - 4)
+    return case
+
+
+def pace_test():
+    case = Case("pace", seed=16)
+    rng = case.rng
+    bases = [0, 20, 29, 11]
+    steps = 72
+    images = [random_row(rng) for _ in range(8)]
+
+    def every(beats):
+        return range(len(beats))
+
+    # Each header and each one-beat packet costs one cycle of the stream, and
+    # calibration beats come one a cycle with no pass running
+    ready = case.reset(0, 8)
+    case.send(model.null_packet(), at=ready + 1, note="null after reset")
+    packets = [model.register_packet(WINDOW_BASE + index, base) for index, base in enumerate(bases)]
+    packets += [model.register_packet(WINDOW_STEP, 15), model.register_packet(CONTROL, 0)]
+    packets.append(model.calibration_packet(0, calibration(rng)))
+    case.hold_stream(ready + 16)
+    for packet in packets:
+        case.send(packet, prompt=every(packet), note="set-up")
+    for row in range(4):
+        case.row_beats(row, model.literal_row_packet(row, images[row]))
+    case.write(CONTROL, RUN, at=case.quiet() + 8)
+
+    # Then a literal row and three one-beat packets per row step, back to
+    # back, which fills the 256 cycles of the step exactly. Row 4 waits for
+    # its slot, and each later row must keep the same lag behind its step.
+    first = align(case.quiet() + 8)
+    case.steady_strobes(first, PASS_CYCLES * steps, lambda index: index // PASS_CYCLES)
+    for row in range(4, steps + 1):
+        case.row_beats(row, model.literal_row_packet(row, images[row % 8]), after=case.step_cycle(row - 3))
+        case.write(WINDOW_STEP, 15)
+        case.send(model.null_packet(), note=f"null behind row {row}")
+        case.write(WINDOW_BASE + row % 4, bases[row % 4])
+
+    last = first + PASS_CYCLES * PASS_CYCLES * steps
+    case.end_cycle = last + 40
+    case.checkpoint(last + 36)
+    return case
+
+
+def late_drop_test():
+    case = Case("late_drop", seed=17)
+    rng = case.rng
+
+    # Late rows are dropped at one beat a cycle. Beats from 8 on must be
+    # taken when first offered, which leaves the header's decision a few
+    # cycles. Each row still has its length checked.
+    def late(number, beats, note):
+        case.row_beats(number, beats, at=case.mid(case.quiet() + 16), prompt=range(8, len(beats)), note=note)
+        case.clear_status(case.quiet() + SETTLE)
+
+    ready = case.reset(0, 8)
+    case.send(model.null_packet(), at=ready + 1, note="null after reset")
+    case.strobe(case.quiet() + 20, 0, 100)
+
+    codes = [(rng.randrange(16) << 4) | 15 for _ in range(252)]
+    late(50, run_code_packet(50, codes), "late row 50")
+    beats = run_code_packet(51, codes)
+    beats = beats[:-1] + [(beats[-1][0], False), (rng.getrandbits(64), False), (rng.getrandbits(64), True)]
+    late(51, beats, "late row 51 with two beats after the completing beat")
+    beats = run_code_packet(52, codes)[:21]
+    beats[-1] = (beats[-1][0], True)
+    late(52, beats, "late row 52 ending early")
+    late(53, model.literal_row_packet(53, random_row(rng)), "late literal row 53")
+
+    case.end_cycle = case.quiet() + 40
+    case.checkpoint(case.end_cycle - 4)
+    return case
+
 
 TESTS = [workload, reset_test, errors_test, halo_test, chain_test, gaps_test, arith_test, late_test, ahead_test,
-         startup_test, early_test, slots_test, blank_test]
+         startup_test, early_test, slots_test, blank_test, cal_reset_test, behind_test, pace_test, late_drop_test]
 
 
 def generate(folder):
