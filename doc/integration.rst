@@ -78,6 +78,7 @@ Each instance has its own ``rst_n``, asynchronous and active low. It is synchron
 - The chain keeps forwarding through a reset, so resetting one instance does not disturb the strobes to the instances east of it.
 - The instance loses the rows it held and the row it was filling. Its neighbours get ``HALO_ERROR`` for a frame cut short and underrun on the rows whose frames never came. The array recovers with the next strobe and the next rows taken whole.
 - The chain registers have no reset and are unknown after power-up. With the westmost ``slot_w_strobe`` held low and the clock running, the ``slot_e_*`` outputs of instance i are known after 2(i+1) cycles, 32 cycles for the whole row.
+- At power-up, hold ``rst_n`` of every instance low for at least 32 cycles with the clock running and the westmost ``slot_w_strobe`` at 0, so that no instance takes a strobe made of the chain's power-up contents.
 
 Clock
 =====

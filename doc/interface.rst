@@ -155,7 +155,7 @@ A packet is a header beat followed by zero or more payload beats. The beat with 
      - reserved
      - The packet is dropped and ``STREAM_ERROR`` is set.
 
-Header bits not named above should be zero and are ignored.
+Header bits not named above should be zero and are ignored. The block takes one beat a cycle, headers included, except where a section below states a wait.
 
 Run codes
 ---------
@@ -167,7 +167,7 @@ Code k of a beat is bits 8k+7 to 8k, taken from k = 0 upwards. Bits 7:4 of a cod
 - Beats after the completing beat, up to ``s_axis_tlast``, are dropped and ``STREAM_ERROR`` is set.
 - If ``s_axis_tlast`` comes before 4,032 pixels, the row stays incomplete and ``STREAM_ERROR`` is set. A partial last word is not written.
 
-A literal row with fewer than 252 payload beats stays incomplete, and one with more has the extra beats dropped. Both set ``STREAM_ERROR``. A row packet with no payload is a row with fewer beats than needed.
+A literal row with fewer than 252 payload beats stays incomplete, and one with more has the extra beats dropped. Both set ``STREAM_ERROR``. This holds for a row that is dropped as late or cut by a step too. A row packet with no payload is a row with fewer beats than needed.
 
 Calibration packets
 -------------------
@@ -193,7 +193,7 @@ Payload beats 8k to 8k+7 form the entry at address (A + k) mod 64. Outside the w
      - reserved
      - written as zero, ignored
 
-A calibration packet that arrives while ``RUN`` is 1 is accepted and dropped, and sets ``CAL_REFUSED``. While ``RUN`` is 0 its entries are written. If a pass is in progress when an entry is to be written, the block holds ``s_axis_tready`` low until the pass has ended, which takes at most 16 cycles.
+A calibration packet that arrives while ``RUN`` is 1 is accepted and dropped, and sets ``CAL_REFUSED``. While ``RUN`` is 0 its entries are written. If a pass is in progress when an entry is to be written, the write waits until the pass has ended, which takes at most 16 cycles. Until then the block takes at most one more beat of the packet and no beat of the next packet. An entry whose eighth beat is accepted is written, even if ``rst_n`` falls before the write.
 
 Register writes
 ---------------
@@ -259,34 +259,42 @@ Status flags
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 18 74
+   :widths: 6 16 40 38
 
    * - Bit
      - Flag
      - Set by
+     - Event
    * - 0
      - ``UNDERRUN``
      - A pass that starts with an incomplete row in its read pair. A row packet dropped as late.
+     - The strobe that starts the pass. For a late row, the acceptance of its header, or the strobe that makes a waiting header late.
    * - 1
      - ``STREAM_ERROR``
      - A reserved packet type, a row packet of the wrong length or with a run past the row's end, a calibration payload that is not a whole number of entries, a register packet with payload or to a reserved address, beats dropped after reset.
+     - The acceptance of the beat that shows the error. For a row packet of the wrong length or with a run past the row's end, the flag is on the pins at the latest in the cycle of the tag words of the row's halo frames.
    * - 2
      - ``CAL_REFUSED``
      - A calibration packet while ``RUN`` is 1.
+     - The acceptance of the calibration header.
    * - 3
      - ``STROBE_EARLY``
      - A strobe while a pass is in progress.
+     - The strobe.
    * - 4
      - ``WINDOW_CLAMP``
      - A pass cycle whose window word W exceeded 254.
+     - The issue of pass cycle c, in cycle t+1+c.
    * - 5
      - ``HALO_ERROR``
      - A halo frame dropped (see Halo frames).
+     - For a short frame, the cycle in which valid falls. For a long frame, its fourth valid cycle. For an overrun, the new frame's tag word. For a frame made late while it waits, the strobe that makes it late. For a frame whose row is late already, T+2.
    * - 6
      - ``ROWS_READY``
      - Not sticky: 1 while both slots of the read pair count as complete. Between reset and the first strobe, 1 while slots 0 and 1 hold complete rows, whatever their numbers. It follows the slots and the read pair within 3 cycles.
+     -
 
-Flags 0 to 5 stay set until a ``STATUS`` write clears them or a reset. A flag is on the pins at most 8 cycles after its event. When an event and a clear of the same flag meet in one cycle, the flag stays set.
+Flags 0 to 5 stay set until a ``STATUS`` write clears them or a reset. A flag is on the pins at most 8 cycles after its event, except where the table bounds it otherwise. A ``STATUS`` write clears its flags on the pins at most 8 cycles after its acceptance. When an event and a clear of the same flag meet in one cycle, the flag stays set.
 
 Slot chain and passes
 =====================
@@ -332,11 +340,11 @@ A row packet for row n goes to slot s = n mod 4. While its header waits, the rul
 - Otherwise, if slot s is in the read pair, is read by a running pass or holds a row, the block stalls the stream until none of these holds.
 - Otherwise the packet writes slot s, and the slot is filling with row n. Halo words that the slot keeps for row n stay, and halo words for another row are discarded.
 
-So a source that fell behind has its late rows dropped at the stream's rate until it catches up, and a row is never written into a slot where the read pair would take it for the row four later.
+So a source that fell behind has its late rows dropped at the stream's rate, a beat a cycle, until it catches up, and a row is never written into a slot where the read pair would take it for the row four later.
 
 If slot s enters the read pair, or a step frees it, while row n is still filling it, the rest of the packet is dropped and the row stays incomplete. Which words were written before the cut depends on the decoding time, so the halo frames of such a row carry the words written by then.
 
-The block takes at most one beat per cycle and writes at most one word per cycle, so a beat of run codes costs one cycle or, when its codes give more than 16 pixels, one cycle per 16 pixels. The encoder must therefore count each payload beat of a run-coded row as the larger of 1 and its pixels divided by 16, and send the row run-coded only if that count is at most 252, and literal otherwise. When the stream never runs empty and the slot is free, a row that keeps to this rule takes the stream for at most 256 cycles, header included, so the next packet's header is accepted at most 256 cycles after this one's. Its last word is written within 270 cycles of its header's acceptance, or of the previous row's last word if that comes later.
+The block takes at most one beat per cycle and writes at most one word per cycle, so a beat of run codes costs one cycle or, when its codes give more than 16 pixels, one cycle per 16 pixels. The encoder must therefore count each payload beat of a run-coded row as the larger of 1 and its pixels divided by 16, and send the row run-coded only if that count is at most 252, and literal otherwise. When the stream never runs empty and the slot is free, a literal row takes the stream for 253 cycles, header included, and a run-coded row that keeps to this rule for at most 256, so the next packet's header is accepted at most that many cycles after this one's. A row packet that ends with its header or its first payload beat is too short, and the block holds ``s_axis_tready`` low after it until its header is decided. Its last word is written within 270 cycles of its header's acceptance, or of the previous row's last word if that comes later.
 
 Halo frames
 ===========
@@ -356,7 +364,7 @@ A word that the row did not provide (a dropped or short packet) is sent as zero,
 Frames in
 ---------
 
-A frame from the west is written as words 0 and 1 of row n, and one from the east as words 254 and 255. A frame on a side whose halo enable is 0 is ignored. The block buffers one frame per side. A buffered frame is written once slot n mod 4 is outside the read pair, is not read by a running pass, and is free or holds row n. That happens at most 8 cycles after its last word, or after the event that makes the slot so, whichever is later. Its words go into the row macros in cycles when the decompressor writes the other macro of that slot or none of them. A free slot keeps the halo words with their row number n, and row n's packet keeps them when it takes the slot later, so a frame from a neighbour that is a row ahead is not lost. A frame for a free slot that keeps halo words for another row replaces them, and the other side's words in that slot are discarded, both without a flag.
+A frame from the west is written as words 0 and 1 of row n, and one from the east as words 254 and 255. A frame on a side whose halo enable is 0 is ignored. If a halo enable changes while a frame of its side arrives or waits in the buffer, whether that frame is written, and whether it sets ``HALO_ERROR``, is free. The block buffers one frame per side. A buffered frame is written once slot n mod 4 is outside the read pair, is not read by a running pass, and is free or holds row n. That happens at most 8 cycles after its last word, or after the event that makes the slot so, whichever is later. Its words go into the row macros in cycles when the decompressor writes the other macro of that slot or none of them. A free slot keeps the halo words with their row number n, and row n's packet keeps them when it takes the slot later, so a frame from a neighbour that is a row ahead is not lost. A frame for a free slot that keeps halo words for another row replaces them, and the other side's words in that slot are discarded, both without a flag.
 
 A frame is dropped and ``HALO_ERROR`` is set when:
 
@@ -379,11 +387,11 @@ A row must be complete at the strobe that brings it into the read pair. For a st
 Reset
 =====
 
-``rst_n`` resets this instance alone. It must stay low for at least two rising edges of ``clk``. The synchronizer asserts with ``rst_n`` and releases two edges after ``rst_n`` rises. Let r be the first cycle in which ``rst_n`` is sampled high.
+``rst_n`` resets this instance alone. It must stay low for at least two rising edges of ``clk``, and longer at power-up in an array (integration notes, section Reset). The synchronizer asserts with ``rst_n`` and releases two edges after ``rst_n`` rises. Let r be the first cycle in which ``rst_n`` is sampled high.
 
 - While ``rst_n`` is low, ``s_axis_tready``, ``halo_w_out_valid``, ``halo_e_out_valid`` and ``dose_valid`` are 0 from the moment it falls, and ``dose_first`` and the output data are 0 from the first edge. No port takes or offers a transfer.
-- The block acts normally again from cycle r+1: strobes in cycle r+1 or later are taken, halo frames whose tag word is in cycle r+1 or later are received, and ``s_axis_tready`` may be 1 from cycle r+2. Halo words before cycle r+1 are dropped.
-- The registers, the status flags and the four slots are cleared, and the read pair is empty. A pass or frame in flight is cut.
+- The block acts normally again from cycle r+1: strobes in cycle r+1 or later are taken, and earlier ones are ignored, halo frames whose tag word is in cycle r+1 or later are received, and ``s_axis_tready`` may be 1 from cycle r+2. Halo words before cycle r+1 are dropped.
+- The registers, the status flags and the four slots are cleared, and the read pair is empty. A pass or frame in flight is cut. The calibration table keeps its entries.
 - The chain keeps forwarding through reset, so the neighbours and the instances east of us stay in step and pick up the read pair at the next strobe.
 
 A reset in mid-traffic loses the rows that this instance held or was filling, and the passes that use them underrun until new rows arrive. The neighbours see frames cut short (a ``HALO_ERROR`` at their end) and no frames for the rows that we lost.
@@ -400,9 +408,9 @@ Requests that meet
    * - Decompressor and both halo receivers on one row slot
      - Each macro does one write a cycle. The decompressor goes first, and halo words wait for a cycle in which their macro is free. The order is free, and every word lands, because they write different addresses.
    * - Calibration write against a pass
-     - With ``RUN`` at 1 the packet is refused with ``CAL_REFUSED``. With ``RUN`` at 0 the write waits, with ``s_axis_tready`` low, until the pass in progress has ended.
+     - With ``RUN`` at 1 the packet is refused with ``CAL_REFUSED``. With ``RUN`` at 0 the write waits until the pass in progress has ended, and the stream waits as section Calibration packets states.
    * - Register write against the strobe that samples it
-     - The strobe samples the registers in the cycle after it is on the pins, and the write takes effect when the parser reaches it. Between a write's acceptance and 4 cycles later the order is free, and the pass sees either value whole.
+     - The strobe samples the registers in the cycle after it is on the pins, and the write takes effect at most 4 cycles after its acceptance, behind a row packet too. Between a write's acceptance and 4 cycles later the order is free, and the pass sees either value whole.
    * - Status flag set and cleared in one cycle
      - The flag stays set.
    * - Strobe during a pass

@@ -29,7 +29,7 @@ One module per file. The lane count is the parameter ``LANES``, fixed at 16 (see
    * - ``jabugo_bmd``
      - Top level, ports and wrappers.
    * - ``bmd_stream_in``
-     - Registered AXI4-Stream slice. ``s_axis_tready`` comes from a flop.
+     - Registered AXI4-Stream slice with a skid entry. ``s_axis_tready`` comes from a flop, which also closes the port after a short row packet and after a calibration packet whose write waits.
    * - ``bmd_parser``
      - Splits the stream into null, run-coded row, literal row, calibration and register packets, checks their lengths, and drops beats after reset up to the first ``s_axis_tlast``.
    * - ``bmd_regs``
@@ -87,7 +87,7 @@ Each macro does one access a cycle, with address, data and enables registered at
 
 - The read pair's four row macros are read in every cycle of a pass, so a slot in the read pair, or in the pair of a pass still running, is never written.
 - Writes into a row slot are granted to the decompressor first, then to halo words, west before east. Own words and halo words of one slot go to different addresses, so the order between them does not matter.
-- Calibration is written only while ``RUN`` is 0 and the sequencer is not reading (DR-6). A pass reads the calibration macros up to the edge that ends cycle t+17 for a strobe in cycle t, two cycles after the pass has ended in the sense of the interface specification, so the write waits on the reads themselves. That wait is at most one pass. A calibration packet that arrives while ``RUN`` is 1 is taken, dropped and flagged with ``CAL_REFUSED``.
+- Calibration is written only while ``RUN`` is 0 and the sequencer is not reading (DR-6). A pass reads the calibration macros up to the edge that ends cycle t+17 for a strobe in cycle t, two cycles after the pass has ended in the sense of the interface specification, so the write waits on the reads themselves. That wait is at most one pass. An entry that meets a read is held as a pending write, a flag and an address without reset, and goes in at the first cycle without a read, so a reset, which ends the pass, does not lose it. The macro pin registers have no reset either, since the reset asserts asynchronously and a reset term could leave an unresolved write enable at the macro. While a write is pending the parser holds the next entry's first beat, which would overwrite the write register, and the slice acknowledges nothing of the next packet. A calibration packet that arrives while ``RUN`` is 1 is taken, dropped and flagged with ``CAL_REFUSED``.
 
 Pass pipeline
 =============
@@ -203,7 +203,7 @@ A row packet for row n goes to slot n mod 4. The rules for a late row and for a 
 
 Rows step at most once every 16 slots (256 cycles). The slot of row n is freed at the step that moves row n-4 out of the pair, and row n must be complete at the step that brings it in two steps later, so a row has about 512 cycles and the decompressor must sustain one row per 256 cycles.
 
-The decompressor takes at most one beat and writes at most one word a cycle. It takes a beat only when fewer than 16 pixels will be left after the current word, and writes a word whenever it holds 16 pixels. A literal row is 253 beats with its header, so it is written in about 253 cycles. Run codes cap decoding at 8 pixels a beat, so a row of single-pixel runs would need 504 beats (DR-9), and the encoder sends such rows literal.
+The parser takes a header and decides it in the next cycle, in which it also takes the beat behind it, so each header costs one cycle of the stream. A row's last beat that the decompressor cannot take yet goes into a one-beat tail register in the parser, so the next packet's header is taken at once and a register write behind a run-coded row takes effect within 4 cycles. A late row goes through the decompressor for its length check at a beat a cycle and writes no word. The decompressor takes at most one beat and writes at most one word a cycle. It takes a beat only when fewer than 16 pixels will be left after the current word, and writes a word whenever it holds 16 pixels. A literal row is 253 beats with its header, so it is written in about 253 cycles. Run codes cap decoding at 8 pixels a beat, so a row of single-pixel runs would need 504 beats (DR-9), and the encoder sends such rows literal.
 
 The beat count alone does not bound a run-coded row. Long runs leave the stream idle while their words are written, and short runs leave the word writes idle while their beats arrive, so the two add. A row of 136 runs of 16 pixels followed by 1,856 runs of one pixel has 249 payload beats but takes about 368 cycles. The encoder must therefore count cycles. A beat costs one cycle, or one cycle for each 16 pixels that it adds if that is more, and a row goes run-coded only when its beats cost at most 252 cycles in all. Every other row goes literal.
 
@@ -283,11 +283,12 @@ Both frames of a row leave together, the last word 4 cycles after the row's last
 Reset
 =====
 
-``rst_n`` resets this instance alone. It goes only to two ``bmd_reset_sync`` instances, one in the port band and one beside the dose port at the north edge. Each has two flops that assert its output at once and release it two edges after ``rst_n`` rises. Every other flop is a plain flop with a synchronous reset from one of those outputs: the formatter and the dose port from the north one, everything else from the south one.
+``rst_n`` resets this instance alone. It goes only to two ``bmd_reset_sync`` instances, one in the port band and one beside the dose port at the north edge. Each has two flops that assert its output at once and release it two edges after ``rst_n`` rises. Every other flop with a reset is a plain flop with a synchronous reset from one of those outputs: the formatter and the dose port from the north one, everything else from the south one.
 
 - ``s_axis_tready`` and the valid outputs are gated by a synchronizer output after their port flops, so no port takes or offers a transfer from the moment ``rst_n`` falls (DR-8). The dose port has its own synchronizer because the south one lies a strip's length away: at placement that path was the worst of the block, +9.67 ps (run 04).
 - The two synchronizers may release one cycle apart. No dose word can show it, since the first word of a pass leaves 13 cycles after the strobe that the south side took.
 - The chain registers and the halo input registers have no reset. The chain keeps forwarding, and a tag word in the first cycle after reset is seen.
+- The calibration macros' pin registers and the pending write have no reset, so an entry whose eighth beat was accepted is written through the reset. The table keeps its entries.
 - The registers, the status flags, the four slots, the read pair and the frame queue are cleared. A pass or frame in flight is cut.
 - After reset the parser drops every beat up to and including the first one with ``s_axis_tlast``, and sets ``STREAM_ERROR`` if it dropped a beat without it (DR-7). The upstream sends a one-beat null packet after each reset, so a reset between packets loses nothing and sets no flag.
 
@@ -314,7 +315,7 @@ Errors
      - Slot chain and passes, Row packets and slots
    * - ``STREAM_ERROR``
      - A malformed packet, or beats dropped after reset.
-     - Beats dropped, the row left incomplete.
+     - Beats dropped, and a row that lacks own pixels left incomplete.
      - Stream packets
    * - ``CAL_REFUSED``
      - A calibration packet while ``RUN`` is 1.
@@ -333,7 +334,7 @@ Errors
      - Frame dropped.
      - Halo frames
 
-The flags are sticky until a ``STATUS`` write clears them, and reach the pins within 8 cycles of their event.
+The flags are sticky until a ``STATUS`` write clears them, and reach the pins within the bounds of the interface specification, section Status flags.
 
 Clocks and modes
 ================
@@ -639,7 +640,7 @@ Release 1.2
 
 Release 1.2 adds pass blanking to release 1.1. The chip can then blank all 256 beamlets of an instance for a pass while the strobe chain and the drivers' word framing run on. Release 1.1 can only stop passes (``RUN`` at 0, which sends no words) or write zero gains into 64 calibration entries, which ``RUN`` at 1 refuses.
 
-The change is made as a functional ECO on release 1.1's routed database (section Release 1.2 ECO). The RTL, testbench, cases, constraints and flow scripts of release 1.1 stay as they are, so that ``make`` still rebuilds the start database, and the lock holds ``rtl/`` beside the testbench.
+Release 1.2 was made as a functional ECO on release 1.1's routed database (section Release 1.2 ECO). From release 1.3 on, ``BLANK`` is part of the sources, and each release is laid out by a new run.
 
 Pass blanking
 -------------
@@ -663,60 +664,6 @@ We give ``BLANK`` a new address rather than a spare ``CONTROL`` bit (DR-23). Rel
 Release 1.2 ECO
 ===============
 
-The ECO is a script on release 1.1's final database as ``make`` rebuilds it. ``eco/`` holds it and a patch of the RTL, model, testbench and cases.
+Release 1.2 was a script on release 1.1's final database as ``make`` rebuilt it. ``eco/`` holds the script, the patch of the RTL, model, testbench and cases, the derivation of the netlist change, the probes and the ECO's sign-off configuration ``eco/jabugo_bmd_blank.toml`` (``jabugo_bmd-blank``, with a ``[frozen]`` table against release 1.1's database). They are not part of the build or of CI from release 1.3 on, and they run at commit e67eba1 (``make eco-blank``, ``make eco-clear-probe``, ``make eco-fault``), where ``signoff/`` and the Makefile still name them.
 
-1. ``make`` applies the patch to a copy of the sources under ``build/``. Release 1.1's own sources are not touched.
-2. The copy is synthesized with the release's synthesis settings. That netlist is ``files.synth`` of the ECO's sign-off.
-3. The changed cones, found by register name in that netlist, are built into release 1.1's final database. New gates go in ahead of existing inputs where that serves, to keep removals few. A start cell that the patch leaves without loads is removed and listed by name.
-4. The two new registers are ``SDFH`` scan flops, ``u_regs.blank`` and ``u_slot_chain.blank_q``. They and their gates are placed in free sites near their loads, with every existing cell locked.
-5. Each new flop hangs on the clock leaf of a neighbouring register of its own clock. ``u_regs.blank`` takes a leaf of the register set's gated clock and ``u_slot_chain.blank_q`` a leaf of the ungated clock.
-6. Release 1.1 has 8,246 scan flops, chains 0 and 4 of 1,030 and the others of 1,031 (``make scan-flush`` in runs 18 and 19, and 8,246 flops in chains of 1,030 and 1,031 in run 24). One new flop goes into chain 0 and the other into chain 4, so all eight chains hold 1,031 (DR-20). Each goes after a flop of that chain whose clock arrives no earlier than its own, and hold is repaired on its scan input.
-7. Hold and slew are repaired on the new nets only.
-8. The new and changed nets are routed, and the wires of every other net are kept, with the trunk framed as in release 1.1's ECO (section Clock tree).
-9. On the extracted database, setup is recovered by threshold-voltage swaps that touch no wire, as in release 1.1's ECO (section Hold repair). Run 24's reroute of 122 nets cost 9.0 ps (30.16 to 21.13 ps), and run 24's +30.2 ps leaves 2.2 ps over the +28.0 ps target (DR-22).
-10. Fill is restored and the GDS written. Liberty, netlist, SPEF, SDC and GDS are rebuilt, and the LEF abstract must equal release 1.1's, so the chip's floorplan takes release 1.2 without change.
-
-The ECO stage must finish within 30 minutes on eight threads.
-
-The ECO's sign-off configuration is ``signoff/jabugo_bmd_blank.toml``, named ``jabugo_bmd-blank``. It includes the same locked limits as release 1.1 and has a ``[frozen]`` table, whose start is release 1.1's final database and which keeps ports, pins, pin order, outline, placement and the clock tree. Its exceptions are exactly the new clock sinks and the removed start cells, by name, each with its reason. Fill is not compared by that check, so it is not listed (DR-21). Its own goals are that no start cell moves, that the cells added and removed and the nets rerouted stay within the bounds below, and release 1.1's power and standard-cell area bounds.
-
-Release 1.2 is signed off when the ECO's configuration gives SIGNOFF PASS and every one of our own checks passes, with setup at SS not below +28.0 ps and hold at FF at least 0, and when release 1.1's own sign-off still passes on the start database.
-
-ECO bounds
-----------
-
-The bounds follow from the netlist change that ``make eco-change`` derives from the patch (6 registers, 22 gates and 37 cut points in runs 25 to 27), and sign-off's ``frozen`` check counts the figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 10 72
-
-   * - Figure
-     - Bound
-     - Derivation
-   * - ``cells_moved``
-     - 0
-     - Every start cell is locked while the new ones are placed.
-   * - ``cells_added``
-     - 32
-     - The change's 22 gates and its 2 new registers, and at most one hold buffer for each of the 8 inputs that the change makes or rewires: the D inputs of the 2 new and the 4 changed registers, and the 2 scan inputs after the new flops.
-   * - ``cells_removed``
-     - 5
-     - The start cells that feed only the old D inputs of the 4 changed registers (``u_regs.status[1]``, ``u_slot_chain.zero_q`` and the two ``zero_pipe`` entries), followed back until a cell has another load.
-   * - ``nets_rerouted``
-     - 134
-     - The 67 nets whose pins the change alters in runs 26 and 27: every net on a pin of the new cells (the cut nets that the gates read, the two clock leaves and the scan enable net that gain a sink, the scan nets and the new nets), and the nets that lose a load to it. Then as many again for neighbours whose wires the detailed router moves while it mends markers beside the new cells. The router moves them although their wire type is fixed, as release 1.1's ECO found for its clock nets.
-
-The last bound does not meet the plan, which keeps every other net's wires: run 26 rerouted 127 nets, 58 of them outside the change (section Release 1.2 results below).
-
-Release 1.2 results
--------------------
-
-Run 27, ``make signoff`` from a clean checkout at fbb0764, signed off release 1.2 (``jabugo_bmd-blank``, SIGNOFF PASS) and release 1.1 again on the start database; the run record holds its figures beside run 26's.
-
-- The ECO added 25 cells (the 22 gates, the 2 registers and one hold buffer), removed 5 start cells and moved none. It took out 42 wires and routed the 67 nets of the change.
-- The detailed router also moved the wires of 58 other nets, 20 of them clock nets, while it mended markers beside the new wires, so sign-off counts 127 nets rerouted against the 134 of the bound above. The plan's target that every other net keeps its wires is missed. A probe on run 26's database that gives the moved nets their start wires back where the router's checker allows brought the count to 88, 21 outside the change, and is not in the release (the integration notes, section Known weaknesses). A third probe routes the change in a session where every other net is special wiring. In run 28 its first form moved 3 kept nets but failed sign-off's ``lvs``, ``routing`` and ``drc`` checks, and its second form, which checks each round as plain wiring, did not converge in four rounds. A fourth probe (run 33) places the new cells only where no kept M2 wire crosses them and then gives the moved nets their start wires back. Sign-off then counts 72 nets rerouted, the 67 of the change and the 5 nets of the removed cells, so every other net keeps its wires, but the probe is not in the release.
-- Setup at SS is +31.0 ps and hold at FF +9.0 ps; power 93.84 mW and standard-cell area 7,676.56 um2 stay within release 1.1's bars. The LEF abstract equals release 1.1's.
-- The ECO took 26.4 minutes in run 27 on eight threads, 17.1 of them in detailed routing (25.8 and 16.2 in run 26).
-
-Run 29, ``make signoff`` from a clean checkout at 0a6941e with the testbench's write sweep, gave the same figures, and its ECO took 23.9 minutes. Run 32, at e67eba1 with our own checks extended, gave them again, and its ECO took 26.7 minutes.
+The ECO added 25 cells, removed 5 and moved none, and kept the LEF abstract. It rerouted 127 nets, 58 of them outside the change, against a plan that kept every other net's wires. The fourth probe (run 33) placed the new cells clear of kept M2 wires and rerouted none outside the change, but it never entered a release. Runs 27, 29, 32 and 33 record the figures.
