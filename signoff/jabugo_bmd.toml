@@ -43,7 +43,13 @@ reason = "flops are swapped for scan flops after the floorplan and stitched agai
 mode = "func"
 workload = "test=workload"
 
-# RELEASE 1.1 GOALS
+# HAND-OFF
+# The LEF abstract is release 1.1's, so that the array's floorplan takes every release unchanged.
+[[rebuilt]]
+committed = "lef/jabugo_bmd.lef"
+built = "build/handoff/jabugo_bmd.lef"
+
+# GOALS
 # Power and standard-cell area may not grow over release 1.0's figures (run 18).
 [[goal]]
 figure = "power_mw"
