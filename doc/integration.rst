@@ -67,7 +67,8 @@ Each instance has its own stream. The upstream and the strobe generator must kee
 - Space strobes at least 16 cycles apart and keep every window word W at 254 or below.
 - Drive the westmost ``slot_w_row`` with the full number of the read pair's lower row, not only its slot. A row at or below the pair's upper row is dropped as late, so a source that fell behind catches up by the rows that it skips.
 - After a reset, ``ROWS_READY`` rises once rows 0 and 1 are complete in slots 0 and 1, so the controller can wait for it before the first strobe.
-- Send calibration packets only while ``RUN`` is 0. A calibration write waits, with ``s_axis_tready`` low, for at most one pass to finish its reads.
+- Send calibration packets only while ``RUN`` is 0. A calibration write waits for at most one pass to finish its reads, and the stream waits with it (interface specification, section Calibration packets).
+- Budget one stream cycle for every beat, headers included. A literal row takes 253 cycles, which leaves three one-beat packets per row step of 256 cycles.
 
 Reset
 =====
@@ -277,7 +278,14 @@ Streams of the two releases meet the two blocks as follows.
 
 Since only a 1.1 block sets ``STREAM_ERROR`` on a write to address 7, a controller that relies on blanking can read ``status_flags`` after its first ``BLANK`` write to find an instance of the older release.
 
-For the chip's layout nothing changes. Release 1.2 has the ports, pins, macros, clock gates and constraints of release 1.1, and its LEF abstract and pin order must equal release 1.1's, so the chip's floorplan takes it without change. The GDS, Liberty views, netlist, SPEF and SDC are rebuilt from the ECO'd database, so the chip must take all of them from release 1.2, and pattern generation must read the scan order from its netlist. The scan chains are eight chains of 1,031 flops (section Scan).
+For the chip's layout nothing changes. Release 1.2 has the ports, pins, macros, clock gates and constraints of release 1.1, and its LEF abstract and pin order equal release 1.1's, so the chip's floorplan takes it without change.
+
+Release 1.3
+===========
+
+Release 1.3 repairs four faults of the stream port that releases 1.1 and 1.2 share. A calibration entry is no longer lost by a reset right after its packet, a packet behind a run-coded row takes effect within the interface's bounds, every header costs the stream one cycle instead of two, and late rows are dropped at a beat a cycle. Nothing else changes at the ports, and an upstream that keeps the duties above sees the same outcomes, sooner where the bounds allowed it.
+
+The block is laid out again from the repaired sources by a new run, with the floorplan, pins and scripts of release 1.1, and ``make handoff`` fails unless its LEF abstract equals release 1.1's. The chip's floorplan therefore takes it without change, but the GDS, Liberty views, netlist, SPEF and SDC are new, so the chip must take all of them from release 1.3, and pattern generation must read the scan order from its netlist.
 
 Known weaknesses
 ================

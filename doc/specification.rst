@@ -667,3 +667,15 @@ Release 1.2 ECO
 Release 1.2 was a script on release 1.1's final database as ``make`` rebuilt it. ``eco/`` holds the script, the patch of the RTL, model, testbench and cases, the derivation of the netlist change, the probes and the ECO's sign-off configuration ``eco/jabugo_bmd_blank.toml`` (``jabugo_bmd-blank``, with a ``[frozen]`` table against release 1.1's database). They are not part of the build or of CI from release 1.3 on, and they run at commit e67eba1 (``make eco-blank``, ``make eco-clear-probe``, ``make eco-fault``), where ``signoff/`` and the Makefile still name them.
 
 The ECO added 25 cells, removed 5 and moved none, and kept the LEF abstract. It rerouted 127 nets, 58 of them outside the change, against a plan that kept every other net's wires. The fourth probe (run 33) placed the new cells clear of kept M2 wires and rerouted none outside the change, but it never entered a release. Runs 27, 29, 32 and 33 record the figures.
+
+Release 1.3
+===========
+
+Release 1.3 repairs four faults of the stream port in the RTL of releases 1.1 and 1.2, and adds nothing else.
+
+- A reset in the cycles after a calibration packet's last beat could drop the last entry's write, or leave an unresolved write enable at the macro. The write now goes through a pending write and macro pin registers without reset (section Access rules).
+- A packet behind a row's last beat, a calibration packet's waiting write or a short row's header was acknowledged into the skid entry and took effect up to 16 cycles late. The tail register, the calibration close and the short-row close keep it out (sections Units and Row packets and the decompressor rate).
+- Every header cost the stream two cycles, so a literal row with three one-beat packets took 260 cycles against a 256-cycle row step. The parser now takes the beat behind a header in the cycle of its decision, and decides from registered slot and queue checks.
+- A late run-coded row was decoded at the word rate. Its beats now pass the decompressor at one a cycle for the length check only.
+
+The stated figures stay: 16 cycles a pass, 10 cycles from calibration read to dose word, 13 from strobe to first dose word, a chain hop of 2, and one beat a cycle on the stream. The block is laid out again by a new run from the sources with release 1.1's floorplan, pins and flow scripts, and its LEF abstract must equal release 1.1's. The testbench runs ``cal_reset``, ``behind``, ``pace`` and ``late_drop`` hold the four repairs, and each fails on release 1.2's RTL.
