@@ -10,6 +10,8 @@ DR-14 was found later, while the specification was written, and was checked agai
 
 DR-15 to DR-19 came from a second review of the plan, which worked cases through it on paper. Each was then shown on the design by the test in the last column before any fix. DR-16 and DR-19 were already handled by the specification, and the others changed it as stated.
 
+DR-24 to DR-26 came from a review of release 1.3's repaired plan, which worked cases through it and through its RTL on paper, cycle by cycle. No simulation showed them before the fix. DR-24 changed the RTL before release 1.3's layout run, and DR-25 and DR-26 the interface specification.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -149,3 +151,18 @@ DR-20 to DR-23 came from a review of the release 1.2 change, pass blanking made 
      - high
      - ``BLANK`` takes the reserved address 7, which an error-free 1.1 stream never writes and which sets ``STREAM_ERROR`` on a 1.1 block. The locked testbench writes the reserved address 9 and never 7.
      - The ``blank`` testbench run (writes to address 7, and address 8 still setting ``STREAM_ERROR``), and every locked testbench run passing unchanged on the ECO'd RTL and netlist: ``bench`` 15 of 15 and ``gatesim`` 24 of 24 items of ``jabugo_bmd-blank`` (run 26).
+   * - DR-24
+     - A run-coded row of 252 runs of 16 pixels leaves its last beat in the tail register for 7 cycles. A literal row with one payload beat behind it is decided at once, but its beat waits behind the tail beat, and the short-row close reopened the port at the decision, so a register write accepted then took effect 6 cycles after its acceptance, against the interface's 4.
+     - medium
+     - The short-row close holds the port until the parser has taken the short row's last beat and waits for the next header.
+     - The bench run ``behind`` (short row behind a tail beat, a register write behind it, strobes 2 to 6 cycles after its acceptance).
+   * - DR-25
+     - The same run-coded row followed by a literal row: the literal row's beats wait until the run-coded row's last word, so the next header comes about 290 cycles after the literal row's header, against the 253 cycles that the interface gave as a bound on its own.
+     - medium
+     - The interface states the bound from this header or from the previous row's last word, whichever is later, and a late row's beat a cycle once the rows ahead are decoded.
+     - No bench run measures header spacing behind a slow run-coded row.
+   * - DR-26
+     - A late row behind a slow run-coded row and a short row waits in its decision for one of the two entries of the row queue, so ``UNDERRUN`` reaches the pins about 45 cycles after the late header's acceptance, against the 8 cycles of the flag table.
+     - low
+     - The interface states that a header, late or not, waits while two earlier rows are being decoded, and the flag table counts a late row's flag from the end of that wait.
+     - No bench run holds a late header behind two rows in flight.

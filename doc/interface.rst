@@ -268,7 +268,7 @@ Status flags
    * - 0
      - ``UNDERRUN``
      - A pass that starts with an incomplete row in its read pair. A row packet dropped as late.
-     - The strobe that starts the pass. For a late row, the acceptance of its header, or the strobe that makes a waiting header late.
+     - The strobe that starts the pass. For a late row, the acceptance of its header, or the strobe that makes a waiting header late, or the end of the wait for two earlier rows (section Row packets and slots).
    * - 1
      - ``STREAM_ERROR``
      - A reserved packet type, a row packet of the wrong length or with a run past the row's end, a calibration payload that is not a whole number of entries, a register packet with payload or to a reserved address, beats dropped after reset.
@@ -334,17 +334,17 @@ P is never negative, so adding half before the shift rounds half away from zero.
 Row packets and slots
 =====================
 
-A row packet for row n goes to slot s = n mod 4. While its header waits, the rules are applied again in every cycle.
+A row packet for row n goes to slot s = n mod 4. A header, late or not, waits while two earlier rows are still being decoded. While it waits, the rules are applied again in every cycle.
 
 - Once a strobe has set the read pair P, a row n that is not above P+1 is late, whatever its slot. The packet is accepted and dropped, and ``UNDERRUN`` is set.
 - Otherwise, if slot s is in the read pair, is read by a running pass or holds a row, the block stalls the stream until none of these holds.
 - Otherwise the packet writes slot s, and the slot is filling with row n. Halo words that the slot keeps for row n stay, and halo words for another row are discarded.
 
-So a source that fell behind has its late rows dropped at the stream's rate, a beat a cycle, until it catches up, and a row is never written into a slot where the read pair would take it for the row four later.
+So a source that fell behind has its late rows dropped at the stream's rate, a beat a cycle once the rows ahead are decoded, until it catches up, and a row is never written into a slot where the read pair would take it for the row four later.
 
 If slot s enters the read pair, or a step frees it, while row n is still filling it, the rest of the packet is dropped and the row stays incomplete. Which words were written before the cut depends on the decoding time, so the halo frames of such a row carry the words written by then.
 
-The block takes at most one beat per cycle and writes at most one word per cycle, so a beat of run codes costs one cycle or, when its codes give more than 16 pixels, one cycle per 16 pixels. The encoder must therefore count each payload beat of a run-coded row as the larger of 1 and its pixels divided by 16, and send the row run-coded only if that count is at most 252, and literal otherwise. When the stream never runs empty and the slot is free, a literal row takes the stream for 253 cycles, header included, and a run-coded row that keeps to this rule for at most 256, so the next packet's header is accepted at most that many cycles after this one's. A row packet that ends with its header or its first payload beat is too short, and the block holds ``s_axis_tready`` low after it until its header is decided. Its last word is written within 270 cycles of its header's acceptance, or of the previous row's last word if that comes later.
+The block takes at most one beat per cycle and writes at most one word per cycle, so a beat of run codes costs one cycle or, when its codes give more than 16 pixels, one cycle per 16 pixels. The encoder must therefore count each payload beat of a run-coded row as the larger of 1 and its pixels divided by 16, and send the row run-coded only if that count is at most 252, and literal otherwise. When the stream never runs empty and the slot is free, a literal row takes the stream for 253 cycles, header included, and a run-coded row that keeps to this rule for at most 256, so the next packet's header is accepted at most that many cycles after this one's, or after the previous row's last word if that comes later. A row packet that ends with its header or its first payload beat is too short, and the block holds ``s_axis_tready`` low after it until its header is decided. Its last word is written within 270 cycles of its header's acceptance, or of the previous row's last word if that comes later.
 
 Halo frames
 ===========
