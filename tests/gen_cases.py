@@ -1748,8 +1748,10 @@ def behind_test():
         case.send(packet, stand_in=stand_in, stand_in_at=model_at, note=note)
         return case.packets[-1]["entry"], model_at
 
-    def restart():
-        ready = case.reset(case.quiet() + 80, 4)
+    def restart(settled=False):
+        """A reset on a quiet stream. With `settled`, frames out stay checked up to the fall."""
+        low = case.quiet() + 80
+        ready = case.reset(low, 4, frames_from=low if settled else None)
         case.send(model.null_packet(), at=ready + 1, note="null after reset")
         return ready
 
@@ -1791,6 +1793,97 @@ def behind_test():
         entry, model_at = behind(model.register_packet(WINDOW_BASE + 1, 40), "WINDOW_BASE[1] behind row 2")
         case.strobe(model_at + offset, 1, 0, anchor=(entry, offset))
         case.hold_stream(model_at + offset + 40)
+
+    # A literal row 3 of one payload beat right behind row 2 is decided at once, but its beat waits
+    # behind row 2's last beat in the tail register. WINDOW_BASE[1] = 40 behind it must be seen by
+    # a pass of pass 1 from 5 cycles after the write's acceptance.
+    for offset in (5, 6):
+        restart()
+        bring_up(case, RUN, bases, 8, None, at=None, null=False)
+        for row in range(2):
+            case.row(row, images[row])
+        case.row_beats(2, row_two, note="row 2 ahead of a short row")
+        model_at = case.stream_late
+        beats = model.literal_row_packet(3, random_row(rng))[:2]
+        beats = [beats[0], (beats[1][0], True)]
+        case.row_beats(3, beats, stand_in_at=model_at, note="row 3 of one beat behind row 2")
+        case.send(model.register_packet(WINDOW_BASE + 1, 40), note="WINDOW_BASE[1] behind row 3")
+        entry = case.packets[-1]["entry"]
+        write_late = case.packets[-1]["late"]
+        case.strobe(write_late + offset, 1, 0, anchor=(entry, offset))
+        case.hold_stream(write_late + offset + 40)
+
+    # SHORT ROWS
+    # A row of one payload beat or of its header alone waits for a slot that holds a row, with
+    # RUN = 1 right behind it. The step that frees the slot comes with RUN at 0, and a strobe 5
+    # cycles after the write's acceptance must start a pass. Had the write been taken while the
+    # row waited, it would act only after the step, and that strobe would come first.
+    short_images = {row: random_row(rng) for row in range(4)}
+
+    def one_beat(kind, number, pixels):
+        beats = model.literal_row_packet(number, pixels)[:2]
+        if kind == 1:
+            beats = run_code_packet(number, model.run_codes(pixels)[:8])
+        return [(beats[0][0], False), (beats[1][0], True)]
+
+    def short_row(number, beats, step, stand_in=None):
+        offered = case.quiet() + 8
+        case.row_beats(number, beats, at=offered, after=step, stand_in=stand_in, note=f"short row {number}")
+        case.write(CONTROL, RUN)
+        return case.packets[-1]["entry"]
+
+    def run_behind(step, entry, length, pass_index, pair):
+        # The model takes the row's header by 4 cycles after the step, and the write behind it
+        # one cycle for each beat of the row later
+        strobe = step + model.STEP_GUARD + length + 5
+        case.strobe(strobe, pass_index, pair, anchor=(entry, 5))
+        case.hold_stream(strobe + 40)
+
+    # Row 4 of one literal payload beat waits for slot 0, which holds row 0. The step to the
+    # pair of rows 1 and 2 frees it.
+    restart(settled=True)
+    bring_up(case, 0, bases, 8, None, at=None, null=False)
+    for row in range(3):
+        case.row(row, short_images[row])
+    step = case.quiet() + 48
+    beats = one_beat(2, 4, short_images[3])
+    entry = short_row(4, beats, step)
+    case.strobe(step, 0, 1)
+    run_behind(step, entry, len(beats), 1, 1)
+
+    # Row 5, a run-coded header alone, waits for slot 1, which holds row 1 in the read pair.
+    # The model gets a literal header instead, because it allows a run-coded row 256 cycles of
+    # the stream and would hold the write back that long.
+    case.write(CONTROL, 0, at=case.quiet() + 8)
+    case.row(3, short_images[3])
+    step = case.quiet() + 48
+    beats = [((1 << 60) | 5, True)]
+    entry = short_row(5, beats, step, stand_in=[((2 << 60) | 5, True)])
+    case.strobe(step, 0, 2)
+    run_behind(step, entry, len(beats), 2, 2)
+
+    # Resets 1 and 3 cycles after the last beat of a short row that waits for slot 2 or 0. The
+    # null packet and the set-up behind it are taken when first offered, and so are the row
+    # beats once the header is decided. A pass over rows 0 and 1 must use the bases written
+    # after the reset.
+    def reset_behind(number, beats, delay):
+        offered = case.quiet() + 80
+        case.row_beats(number, beats, at=offered, note=f"short row {number} before a reset")
+        last = len(case.stream)
+        ready = case.reset_after(last, delay, 3, case.row_late[number] + len(beats) - 1 + delay,
+                                 frames_from=offered)
+        case.send(model.null_packet(), at=ready + 4, prompt=(0,), note="null after reset")
+        writes = [(WINDOW_BASE + index, base) for index, base in enumerate(bases)]
+        for address, data in writes + [(WINDOW_STEP, 8), (CONTROL, RUN)]:
+            case.send(model.register_packet(address, data), prompt=(0,), note=f"write {address} after reset")
+        for row in range(2):
+            case.row(row, images[row], prompt=range(8, model.OWN_WORDS + 1))
+        strobe = align(case.quiet() + SETTLE)
+        case.strobe(strobe, 1, 0)
+        case.hold_stream(strobe + 40)
+
+    reset_behind(6, one_beat(1, 6, short_images[2]), 1)
+    reset_behind(4, [((2 << 60) | 4, True)], 3)
 
     case.end_cycle = case.quiet() + 40
     case.checkpoint(case.end_cycle - 4)
