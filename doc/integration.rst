@@ -290,7 +290,7 @@ The block is laid out again from the repaired sources by a new run, with the flo
 Known weaknesses
 ================
 
-These are written for release 1.1, with run 24's figures, and hold for release 1.2, which is built on its database. The last ones are release 1.2's own, with run 26's and 27's figures.
+These were written for release 1.1, with run 24's figures, and hold for release 1.3, which is laid out by the same flow, unless a later run is named. The last ones concern release 1.3's repairs.
 
 - The fakerams have a typical view only. Every timing figure at a macro pin, the Liberty views' arcs through the macros, and the macros' share of power are estimates that rest on it, with the 10% derate that the constraints put on those cells.
 - Sign-off's equivalence of the RTL and the netlist is no full proof. 4 of 31,979 compare points (the slot row registers) rest on 20,000 random cycles, the comparison holds ``scan_en`` at 0, and the ``scan_out`` ports are not compared. The scan chains are checked by ``make scan-flush`` instead.
@@ -308,9 +308,9 @@ These are written for release 1.1, with run 24's figures, and hold for release 1
 - The scan-input breakdown (``scripts/scan_hold_causes.tcl``) subtracts a hold chain's delay but does not add back the direct wire, so its slack without buffers reads up to a few ps low. The session preamble of the FF timing scripts (``hold_classes.tcl``, ``hold_endpoints.tcl``, ``scan_hold_causes.tcl``, ``worst_paths.tcl``) is repeated in each, and ``hold_endpoints.tcl`` repeats ``hold_classes.tcl``'s classes. ``flow/eco.tcl`` places the buffers of unbuffered input and output ports with two copies of the same seven lines.
 - OpenSTA's ``write_sdc`` wrote the derate lines of the two fakeram cells in a different order in runs 17 and 18, so the SS plain SDC files are not the same byte for byte from run to run, though their constraints are.
 - The fakeram cells in the GDS are empty, as in the kit. No chip-level router has read the abstract.
-- Release 1.2's ECO keeps the wires of most nets, not all. The detailed router mended the markers beside the new wires by moving the wires of 58 nets outside the change in run 26 (127 nets rerouted in all), 20 of them clock nets, although every clock net outside the change was held with the fixed wire type. The moves are local to the ECO's region, the tree's cells, places and sinks are unchanged, and sign-off's timing and routing checks pass on the result. A probe that gives the moved nets their start wires back after routing, round by round while the detailed router's checker finds no new marker, left 21 nets outside the change moved instead of 58 on run 26's database and passed sign-off's layout checks; it is not in release 1.2's ECO. A third probe (run 28, ``make eco-special-probe``) routes the change in a session of its own in which every other net is special wiring, and copies its wires back. The router then moved only 3 kept nets, but it does not check special wiring against a fixed cell or weigh its corners, so sign-off found 3 shorts of kept M2 wires across the new flops and 33 corner spacings between new and kept wires. Routing the crossing nets with the change and checking each round as plain wiring, with keep-out boxes at the corner markers, did not converge in four rounds. A fourth probe (run 33, ``make eco-clear-probe``) keeps the new cells out of sites that a kept M2 wire crosses while they are placed, and then gives the moved nets their start wires back as the first probe does. All 37 moved nets took them back with no new marker, and sign-off's layout checks passed with 72 nets rerouted, which are the change's 67 and the 5 nets of the removed cells. It is not in release 1.2.
-- Each call of the detailed router does pin access for the whole block, so release 1.2's ECO spent 16.2 of its 25.8 minutes routing 67 nets (run 26). A change that needed a second routing call would pass 30 minutes. In a session where every other net is special wiring, one round of routing and pin access took about 3.5 minutes (run 28).
-- The ECO's hold buffers are placed by hand at the endpoint, since ``repair_timing -hold`` left the one miss of run 26 with ``RSZ-0064``. The script repairs only endpoints on nets of the change and stops on any other, so a miss that the change causes elsewhere (a start register whose clock leaf gains a load, say) stops the ECO instead of being mended.
-- The ECO's stops on a moved start cell, a repair cell outside the change and markers left after routing fail on the bad inputs of ``make eco-fault`` (run 30). The repair check accepts a cell with an input on any net that the start database lacks, so a buffer put at the driver end of a start net, with the driver moved onto a new net, would pass it although that net's pins change. This was found by reading the script and was not run. The database itself refuses to move a locked cell, so the moved-cell stop catches a lock that is lifted or not restored, not a placer that ignores one.
-- The copy's synthesis maps most unchanged logic differently from release 1.1's, after ABC, so a change cannot be read as a structural difference of the two netlists; ``make eco-change`` derives it by simulating both from equal random states. A cut point is chosen by equal values over 262,144 patterns, and only sign-off's ``equiv`` proves it (6 of 6 items in run 26).
-- Two hand mutants of release 1.2's RTL survive the patched bench, because no test can tell them from the RTL: ``blank_q`` loaded in every cycle, and the register decode on address bits 2:0. ``make eco-mutant-proof`` proves each equivalent to the patched RTL with Yosys's ``equiv_simple`` and ``equiv_induct`` on the flat design (run 31). The proof treats the reset synchronizer's asynchronous flops as synchronous on both sides and takes the macros and clock gates as blackboxes whose pins are compared, and for the first mutant it leaves ``blank_q`` and ``zero_entry`` unmatched, since they differ in cycles where nothing reads them. A third mutant, ``BLANK`` read live at the pair check, is caught by the run ``blank``, and the same proof fails on it at ``pass_zero``. The run places a strobe from 2 cycles before to 8 cycles after the acceptance of a write of ``BLANK`` and of one of ``RUN``, and requires both writes to be seen from the same offset, since a strobe samples the two together (2 on the RTL, 1 for ``BLANK`` on the mutant).
+- Two hand mutants of ``BLANK``'s RTL survive the bench, because no test can tell them from the RTL: ``blank_q`` loaded in every cycle, and the register decode on address bits 2:0. ``make mutant-proof`` proves each equivalent to the RTL with Yosys's ``equiv_simple`` and ``equiv_induct`` on the flat design (run 31, and again on the sources from release 1.3 on). The proof treats the reset synchronizer's asynchronous flops as synchronous on both sides and takes the macros and clock gates as blackboxes whose pins are compared, and for the first mutant it leaves ``blank_q`` and ``zero_entry`` unmatched, since they differ in cycles where nothing reads them. A third mutant, ``BLANK`` read live at the pair check, is caught by the run ``blank``, and the same proof fails on it at ``pass_zero``.
+- A row packet that ends with its header or its first payload beat is always a length error, and the port stays closed after it until the parser has taken its last beat, which costs the stream about 3 cycles even when its slot is free.
+- A late row is dropped at a beat a cycle only once the rows ahead of it have left the decompressor. Behind a kept run-coded row its first beats still go at that row's decoding rate, and its last beat waits for that row's last word. The last beat of a late row also loads the decompressor's 640 buffer flops once with data that is never written.
+- The parser's state flops reset synchronously from a reset that asserts asynchronously, like every other flop with a reset, so at the asserting edge they can go metastable. A state that resolved bit by bit to ``CAL`` with a beat in front could issue one calibration write that no packet asked for. This was found by reading and was not simulated.
+- The unresolved write enable at the calibration macros that an asynchronous reset could cause is removed by structure (macro pin registers without reset), and no simulation can show it either way. The runs ``cal_reset`` and ``behind`` check the outcome of a reset in each of the five cycles after a calibration packet's last beat, idle and behind a pass.
+- No bench run measures the header spacing behind a slow run-coded row (DR-25) or a late header that waits behind two rows in flight (DR-26). The run ``pace`` repeats eight row images, so a stale word from a row eight earlier would go unseen in it, and the null packet after each reset of ``behind`` is offered at r+4, so that run does not try an acceptance at r+2.
