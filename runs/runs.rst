@@ -330,3 +330,21 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 13,783
      - 58,446
+   * - :doc:`34_lef_reference`
+     - ``make handoff-1.1`` at e67eba1, stopped in its ECO passes after the LEF abstract of the routed database was written and committed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`35_stopped`
+     - ``make signoff`` at 7922706, stopped in global placement for DR-24
+     -
+     -
+     -
+     -
+     -
+     -
+     -
