@@ -348,3 +348,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      -
      -
      -
+   * - :doc:`36_release`
+     - ``make signoff`` at b6deef5, release 1.3: routed with no marker, then the ECO's timing pass left 86 markers and went to a full reroute
+     - -44.47 before the ECO passes, +30.00 after their repair
+     -
+     - +10.04 after the repair
+     - 0
+     - 0
+     -
+     - 54,403 at synthesis
