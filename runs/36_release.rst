@@ -30,4 +30,20 @@ The clock pass found nothing to repair. The timing pass repaired to setup +30.00
    [INFO FLW-0947] Routing of the changed nets ended with 86 markers.
    [WARNING FLW-0948] 86 markers left after 12 passes, 57288 signal wires taken out for a full reroute.
 
-So the ECO's first reroute of the changed nets left a pin without an access point, its second call left 86 markers after 12 passes, and the pass fell back to the full reroute that ``flow/eco.tcl`` keeps for that case. The full reroute began at 01:45. Release 1.1's timing pass had rerouted 122 nets without a marker (run 24), so this fallback is new with release 1.3's netlist. Which cell the repair placed so that the flop's D pin lost its access was not read.
+So the ECO's first reroute of the changed nets left a pin without an access point, its second call left 86 markers after 12 passes, and the pass fell back to the full reroute that ``flow/eco.tcl`` keeps for that case. Release 1.1's timing pass had rerouted 122 nets without a marker (run 24), so this fallback is new with release 1.3's netlist.
+
+The full reroute (01:45 to 03:00) ended with the same 86 markers (``7_eco_timing_drc.rpt``)::
+
+   [INFO DRT-0199]   Number of violations = 86.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      1      0      2      0
+   EOL                  0      0      0      0      1      0      0
+   Metal Spacing       14     30     12      0      0      0      6
+   Short                0      8      5      0      0      0      1
+   eolKeepOut           0      3      0      0      3      0      0
+
+Of the 86, 46 are between a clock net and ``VDD`` or ``VSS``, and 10 between a signal net and a supply net. Two of the signal nets are the repair's own: ``net9125``, driven by the new ``wire9126`` (``BUFx6f``, at 34.02, 81.0 um) with markers against the M3 supply shapes at x 33.8 to 34.0 um, and ``net9121``, buffered by ``wire9123`` (``BUFx16f``). Since the same markers survive a full reroute, they come from where the repair put or resized cells against the kept clock wires and the grid, not from the routing order. Which of the 131 changed cells cause each marker was not read.
+
+The final report then read setup +5.25 ps and hold -18.05 ps with 15 slew misses, and the hold pass had begun when run 36 was stopped at 03:13. With 86 markers in the database, sign-off's ``routing`` and ``drc`` checks could not pass, so the run was stopped rather than taken through the views and sign-off. Sign-off, the hand-off views and our own checks did not run on release 1.3.
+
+Next: keep the ECO's timing-pass cells off the sites where their pins meet the kept clock wires and the grid (or route the clock nets that they touch with them), and lay release 1.3 out again.

@@ -349,11 +349,11 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      -
      -
    * - :doc:`36_release`
-     - ``make signoff`` at b6deef5, release 1.3: routed with no marker, then the ECO's timing pass left 86 markers and went to a full reroute
-     - -44.47 before the ECO passes, +30.00 after their repair
+     - ``make signoff`` at b6deef5, release 1.3: routed with no marker; the ECO's timing pass left 86 markers that a full reroute kept; stopped in the hold pass
+     - +5.25 after the ECO's timing pass (-44.47 before it)
      -
-     - +10.04 after the repair
+     - -18.05 after the timing pass
      - 0
-     - 0
+     - 86
      -
      - 54,403 at synthesis
