@@ -46,15 +46,28 @@ ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 # the report that would extract the same database again is left out.
 ECO_REPORT = if [ -f $(RESULTS)/7_eco_changed ]; then $(ORFS) do-6_report; fi
 
-$(RESULTS)/7_eco.done: flow/eco.tcl flow/vt_swaps.tcl
+# A pass that repairs writes 7_eco_route.odb, and flow/eco_route.tcl routes it, one routing a session,
+# until it writes 6_1_fill.odb and removes 7_eco_route.odb: a retry after DRT-1231, and a full reroute
+# after markers, each take a session of their own. Six sessions at most.
+ECO_ROUTE = for attempt in 1 2 3 4 5 6; do \
+	  [ -f $(RESULTS)/7_eco_route.odb ] || break; \
+	  BMD_ECO_PASS=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=$(2)_route_$$attempt || exit 1; \
+	done; \
+	if [ -f $(RESULTS)/7_eco_route.odb ]; then echo "eco: the $(1) pass is not routed after six sessions"; exit 1; fi
+
+$(RESULTS)/7_eco.done: flow/eco.tcl flow/eco_route.tcl flow/trunk_frames.tcl flow/clock_split.tcl flow/vt_swaps.tcl
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_routed.odb
 	cp $(RESULTS)/6_final.spef $(RESULTS)/6_routed.spef
 	BMD_ECO_PASS=clock $(ECO_RUN) RUN_LOG_NAME_STEM=7_1_eco_clock
+	$(call ECO_ROUTE,clock,7_1_eco_clock)
 	$(ECO_REPORT)
 	BMD_ECO_PASS=timing $(ECO_RUN) RUN_LOG_NAME_STEM=7_2_eco_timing
+	$(call ECO_ROUTE,timing,7_2_eco_timing)
 	$(ECO_REPORT)
 	BMD_ECO_PASS=hold $(ECO_RUN) RUN_LOG_NAME_STEM=7_3_eco_hold
+	$(call ECO_ROUTE,hold,7_3_eco_hold)
 	$(ECO_REPORT)
 	if [ -f $(RESULTS)/7_eco_vt_swaps.txt ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swaps.tcl RUN_LOG_NAME_STEM=7_4_vt_swaps; fi

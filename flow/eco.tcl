@@ -96,8 +96,9 @@ if {$pass eq "clock"} {
 }
 
 # NOTHING TO FIX
-# The database then stays as 6_final.odb, and no 7_eco_changed tells the Makefile to extract it again.
-file delete $::env(RESULTS_DIR)/7_eco_changed
+# The database then stays as 6_final.odb, and no 7_eco_changed tells the Makefile to extract it again,
+# nor a 7_eco_route.odb to route it.
+file delete $::env(RESULTS_DIR)/7_eco_changed $::env(RESULTS_DIR)/7_eco_route.odb
 
 # SETUP RECOVERY BY THRESHOLD VOLTAGE
 # The timing pass repairs setup to 30 ps on wires that it has not routed yet, and their routed wires
@@ -364,103 +365,10 @@ if {$wires_mode eq "all"} {
 utl::info FLW 933 "$destroyed of $signal_wires signal wires taken out for rerouting."
 
 # ROUTE
+# The global router's guides go into the database, which eco_route.tcl routes in sessions of its own:
+# the detailed router reads a database once a session and keeps its own copy, so a second routing in
+# one session works on that copy. In run 36 the first routing stopped with DRT-1231, and the two that
+# followed in the same session, the fallback full reroute included, ended with the same 86 markers,
+# of which none that the router's checker was asked to read again on the written database was there.
 global_route -end_incremental
-
-# Detailed routing can still stop with DRT-1231 on a pin of an untouched net, since it finds new
-# access points for cells whose neighbours kept theirs. The nets of the pins that it names lose
-# their wires, and routing runs again. A routing of the changed nets that still has markers after
-# its passes falls back to taking out every signal wire.
-proc route_eco {{passes ""}} {
-  set args [list -output_drc $::env(REPORTS_DIR)/7_eco_$::env(BMD_ECO_PASS)_drc.rpt -verbose 1]
-  if {$passes ne ""} {
-    lappend args -droute_end_iter $passes
-  }
-  detailed_route {*}$args
-}
-
-proc eco_markers {} {
-  set file [open $::env(REPORTS_DIR)/7_eco_$::env(BMD_ECO_PASS)_drc.rpt]
-  set count [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  return $count
-}
-
-proc route_with_retries {passes} {
-  set block [ord::get_db_block]
-  set route_log $::env(LOG_DIR)/7_eco_$::env(BMD_ECO_PASS)_route.log
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $route_log
-    if {![catch {tee -file $route_log [list route_eco $passes]} message]} {
-      return
-    }
-    set file [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {$attempt == 3 || ![llength $pins]} {
-      error $message
-    }
-    foreach {line name} $pins {
-      set inst [$block findInst [file dirname $name]]
-      set net [[$inst findITerm [file tail $name]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      utl::warn FLW 939 "$name has no access point, [$net getName] is routed again."
-    }
-  }
-}
-
-# Twelve passes: the three that route the new nets and nine that mend markers, where a full route of
-# this block ended with none after its seventh.
-# The clock nets that the ECO does not change are held as fixed while it routes, so that mending a
-# marker cannot move them, and the trunk's kept wires are framed (above).
-# TRUNK FRAMES (trunk_frames.tcl)
-source [file join [file dirname [info script]] trunk_frames.tcl]
-
-set incremental_passes 12
-if {$wires_mode eq "all"} {
-  route_with_retries ""
-  set frames {}
-} else {
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $reroute [$net getName]]} {
-      $net setWireType FIXED
-      lappend held [$net getName]
-    }
-  }
-  utl::info FLW 956 "[llength $held] clock nets held as fixed while the changed nets route."
-  set frames [trunk_frames $reroute]
-  utl::info FLW 957 "[llength $frames] frame blockages around the kept trunk wires."
-  route_with_retries $incremental_passes
-  foreach name $held {
-    [$block findNet $name] setWireType ROUTED
-  }
-  set markers [eco_markers]
-  utl::info FLW 947 "Routing of the changed nets ended with $markers markers."
-  if {$markers} {
-    foreach frame $frames {
-      odb::dbObstruction_destroy $frame
-    }
-    set frames {}
-    set destroyed [take_out_wires [all_signal_nets]]
-    utl::warn FLW 948 "$markers markers left after $incremental_passes passes, $destroyed signal wires taken out for a full reroute."
-    route_with_retries ""
-  }
-}
-repair_antennas
-if {[check_antennas]} {
-  route_eco
-}
-foreach frame $frames {
-  odb::dbObstruction_destroy $frame
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-close [open $::env(RESULTS_DIR)/7_eco_changed w]
+orfs_write_db $::env(RESULTS_DIR)/7_eco_route.odb
