@@ -98,7 +98,8 @@ if {$pass eq "clock"} {
 # NOTHING TO FIX
 # The database then stays as 6_final.odb, and no 7_eco_changed tells the Makefile to extract it again,
 # nor a 7_eco_route.odb to route it.
-file delete $::env(RESULTS_DIR)/7_eco_changed $::env(RESULTS_DIR)/7_eco_route.odb
+file delete $::env(RESULTS_DIR)/7_eco_changed $::env(RESULTS_DIR)/7_eco_route.odb \
+  $::env(RESULTS_DIR)/7_eco_${::env(BMD_ECO_PASS)}_marker_round
 
 # SETUP RECOVERY BY THRESHOLD VOLTAGE
 # The timing pass repairs setup to 30 ps on wires that it has not routed yet, and their routed wires

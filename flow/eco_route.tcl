@@ -10,8 +10,10 @@
 #   - on DRT-1231 (a pin without an access point, which can name a pin of an untouched net, since
 #     the router finds new access points for cells whose neighbours kept theirs) takes out the wires
 #     of the nets that it names and writes 7_eco_route.odb again for the next session;
-#   - with markers left after its passes, takes out every signal wire and writes 7_eco_route.odb
-#     again, for a full reroute in the next session.
+#   - with markers left after its passes, takes out the wires of every net that a marker names,
+#     clock nets included, and writes 7_eco_route.odb again, so that the next session routes those
+#     nets with the changed ones and holds only the other clock nets; markers left after that
+#     second round take out every signal wire, for a full reroute in the session after.
 # A session that finds no signal wire routes everything, and stops on any marker that it leaves.
 # A clean routing goes on to antenna repair and fill, writes 6_1_fill.odb and 7_eco_changed, and
 # removes 7_eco_route.odb.
@@ -104,10 +106,38 @@ if {![file exists $drc_report]} {
   utl::error FLW 972 "The detailed router wrote no marker report $drc_report."
 }
 set file [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $file]]
+set report [read $file]
 close $file
+set markers [regexp -all -line {^\s*violation type:} $report]
 release_held
 utl::info FLW 947 "ECO routing ([expr {$full ? "full" : "changed nets"}]) ended with $markers markers."
+set round_file $::env(RESULTS_DIR)/7_eco_${pass}_marker_round
+if {$markers && !$full && ![file exists $round_file]} {
+  # The nets that the markers name, as the report writes them (net:NAME, with brackets escaped).
+  set names {}
+  foreach line [regexp -all -inline -line {^\s*srcs:.*$} $report] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set names [string map {\\ {}} $name] 1
+    }
+  }
+  set destroyed {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 974 "A marker names the net $name, which the database does not hold."
+    }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend destroyed $name
+  }
+  if {![llength $destroyed]} {
+    utl::error FLW 975 "$markers markers name no net with a wire to take out ($drc_report)."
+  }
+  close [open $round_file w]
+  utl::warn FLW 976 "$markers markers left after 12 passes; the wires of [llength $destroyed] nets that they name are taken out for the next session: [join $destroyed {, }]."
+  orfs_write_db $route_odb
+  exit
+}
 if {$markers} {
   if {$full} {
     utl::error FLW 973 "$markers markers left after a full reroute ($drc_report)."
@@ -143,4 +173,4 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 close [open $::env(RESULTS_DIR)/7_eco_changed w]
-file delete $route_odb
+file delete $route_odb $round_file
