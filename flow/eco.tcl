@@ -99,7 +99,9 @@ if {$pass eq "clock"} {
 # The database then stays as 6_final.odb, and no 7_eco_changed tells the Makefile to extract it again,
 # nor a 7_eco_route.odb to route it.
 file delete $::env(RESULTS_DIR)/7_eco_changed $::env(RESULTS_DIR)/7_eco_route.odb \
-  $::env(RESULTS_DIR)/7_eco_${::env(BMD_ECO_PASS)}_marker_round
+  $::env(RESULTS_DIR)/7_eco_${::env(BMD_ECO_PASS)}_marker_round \
+  {*}[glob -nocomplain $::env(REPORTS_DIR)/7_eco_${::env(BMD_ECO_PASS)}_drc_*.rpt \
+    $::env(LOG_DIR)/7_eco_${::env(BMD_ECO_PASS)}_route_*.log]
 
 # SETUP RECOVERY BY THRESHOLD VOLTAGE
 # The timing pass repairs setup to 30 ps on wires that it has not routed yet, and their routed wires

@@ -22,8 +22,10 @@ load_design 7_eco_route.odb 6_final.sdc
 set block [ord::get_db_block]
 set pass $::env(BMD_ECO_PASS)
 set route_odb $::env(RESULTS_DIR)/7_eco_route.odb
-set drc_report $::env(REPORTS_DIR)/7_eco_${pass}_drc.rpt
-set route_log $::env(LOG_DIR)/7_eco_${pass}_route.log
+# Each session keeps its own marker report and router log, numbered from 1 in the pass.
+for {set session 1} {[file exists $::env(LOG_DIR)/7_eco_${pass}_route_$session.log]} {incr session} {}
+set drc_report $::env(REPORTS_DIR)/7_eco_${pass}_drc_$session.rpt
+set route_log $::env(LOG_DIR)/7_eco_${pass}_route_$session.log
 
 proc routable {net} {
   return [expr {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
@@ -81,7 +83,7 @@ proc release_held {} {
   set ::frames {}
 }
 
-file delete $route_log $drc_report
+file delete $drc_report
 if {[catch {tee -file $route_log [list detailed_route {*}$args]} message]} {
   set file [open $route_log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
