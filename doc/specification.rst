@@ -416,6 +416,8 @@ The placement parasitics of the tree stage miss the detours of a scattered leaf:
 
 The ECO routes again only the nets that it changes, beside trunk wires that it keeps. The detailed router spaces a new wire from a kept wire of the trunk's rule by the new wire's width alone (0.024 um on M5), where the kit asks 0.072 um beside a wire of 0.12 um, and sign-off reads the trunk at the kit's spacing for its width: two such spacings failed sign-off in run 19. While the ECO routes, each kept trunk shape of 1 um or more that is wider than its layer's minimum is therefore framed along its long sides by blockages of the minimum width at the minimum spacing, cut clear of every shape already there (``flow/trunk_frames.tcl``); they go before the database is written. Frames that also met the trunk's own vias made the router take up and reroute the trunk in run 20, and the insertion delay rose to 358.9 ps.
 
+Each routing of the ECO runs in an OpenROAD session of its own (``flow/eco_route.tcl``), since the detailed router keeps its own copy of the design for the rest of a session: in run 36 a retry after DRT-1231 and then a full reroute, both in the session of the first routing, ended with the same 86 markers, and the router's checker, run in a new session on the database that they wrote, found none of them. A pin without an access point takes out its net's wire for the next session. Markers left after the changed nets' twelve passes take out the wires of the nets that they name, clock nets included, for one more session, and markers after that take out every signal wire for a full reroute. Markers left by a full reroute stop the flow.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40

@@ -371,7 +371,8 @@ utl::info FLW 933 "$destroyed of $signal_wires signal wires taken out for rerout
 # The global router's guides go into the database, which eco_route.tcl routes in sessions of its own:
 # the detailed router reads a database once a session and keeps its own copy, so a second routing in
 # one session works on that copy. In run 36 the first routing stopped with DRT-1231, and the two that
-# followed in the same session, the fallback full reroute included, ended with the same 86 markers,
-# of which none that the router's checker was asked to read again on the written database was there.
+# followed in the same session, the fallback full reroute included, ended with the same 86 markers;
+# the router's checker, run in a new session over each marker's box on the database that the session
+# wrote, found none of them (run 37's record).
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/7_eco_route.odb

@@ -42,8 +42,8 @@ The full reroute (01:45 to 03:00) ended with the same 86 markers (``7_eco_timing
    Short                0      8      5      0      0      0      1
    eolKeepOut           0      3      0      0      3      0      0
 
-Of the 86, 46 are between a clock net and ``VDD`` or ``VSS``, and 10 between a signal net and a supply net. Two of the signal nets are the repair's own: ``net9125``, driven by the new ``wire9126`` (``BUFx6f``, at 34.02, 81.0 um) with markers against the M3 supply shapes at x 33.8 to 34.0 um, and ``net9121``, buffered by ``wire9123`` (``BUFx16f``). Since the same markers survive a full reroute, they come from where the repair put or resized cells against the kept clock wires and the grid, not from the routing order. Which of the 131 changed cells cause each marker was not read.
+Of the 86, 46 are between a clock net and ``VDD`` or ``VSS``, and 10 between a signal net and a supply net. Two of the signal nets are the repair's own: ``net9125``, driven by the new ``wire9126`` (``BUFx6f``, at 34.02, 81.0 um) with markers against the M3 supply shapes at x 33.8 to 34.0 um, and ``net9121``, buffered by ``wire9123`` (``BUFx16f``). The full reroute ran in the session that had routed the changed nets, after a routing that DRT-1231 had stopped. Run 37 read the database that this session wrote with the detailed router's checker, in a session of its own, over each of the 86 markers' boxes grown by 0.5 um, and found none of them there: the markers stood in the router's own copy of the design, which it keeps for the rest of a session (:doc:`37_release`).
 
 The final report then read setup +5.25 ps and hold -18.05 ps with 15 slew misses, and the hold pass had begun when run 36 was stopped at 03:13. With 86 markers in the database, sign-off's ``routing`` and ``drc`` checks could not pass, so the run was stopped rather than taken through the views and sign-off. Sign-off, the hand-off views and our own checks did not run on release 1.3.
 
-Next: keep the ECO's timing-pass cells off the sites where their pins meet the kept clock wires and the grid (or route the clock nets that they touch with them), and lay release 1.3 out again.
+Next (as written at the stop): find which of the changed cells cause the markers, and lay release 1.3 out again. Run 37 instead routes each ECO pass in sessions of its own.
