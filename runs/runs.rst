@@ -357,3 +357,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 86
      -
      - 54,403 at synthesis
+   * - :doc:`37_release`
+     - ECO passes, views and sign-off on run 36's routed database: no marker after the ECO, LEF abstract equal; sign-off fails ``port_skew`` (114.77 ps at TT) and ``make clock-check`` fails (insertion 410.2 ps, skew 145.2 ps); the machine restarted before the rest was read
+     - +4.52 (flow's final report after the timing pass)
+     -
+     - +10.04 (hold pass, before its reroute)
+     - 0
+     - 0
+     -
+     - 56,289 (``make slvt-check``)
