@@ -408,7 +408,9 @@ The clock enters at the middle of the south edge. A buffered trunk on M5, with a
 
 A tapped trunk would clock the south port registers about 120 ps before the north ones. At SS a buffered M5 trunk costs about 30 ps of cells and 11 ps of wire per 100 um, and taps 300 um apart put the dose registers about 100 ps from the mean, against 30 ps allowed for port registers (DR-11). The subtrees of the south hub start one stage earlier than the north ones, so each subtree root gets a chain of delay buffers up to the latest root's mean arrival at SS.
 
-The clock network is built in SLVT. Every tree net whose estimate at a load reads over 45 ps at SS is cut in two at the tree stage, the far half driven by a copy of its buffer at the same depth. Routed, nets that run clear slew up to about 10 ps more than that estimate, and nets that detour past the east macros' pins several times more (run 15). Leaf nets are routed as signals, on M2 and M3.
+The clock network is built in SLVT. Every tree net whose estimate at a load reads over 45 ps at SS is cut in two at the tree stage, the far half driven by a copy of its buffer at the same depth. Routed, nets that run clear slew up to about 10 ps more than that estimate, and nets that detour past the east macros' pins several times more (run 15). Leaf nets are routed as signals, on M2 and M3. The timer does not time a new buffer before the loads that it takes over, so the timing graph is built again before each round of cuts; without that, run 38's tree stage cut one leaf down to single registers that still read the whole leaf's 130.6 ps, and piled 40 buffers onto their parent net at 331 ps, which left 386.7 ps at a tree cell input in release 1.3's first layout (run 37).
+
+The tree builder moves each clock gate to the middle of its registers, up to 80 um from where the gate driver was set level with the gates before the tree. Each gate driver therefore moves again along the trunk, level with its gates, once the tree is built; in run 38 the north gate driver moved from 145.5 to 215.9 um, and the worst clock gate input then read 22.9 ps at TT on the tree stage's placement parasitics, where it had read 86.9 ps at SS before the move.
 
 The macro clock pins are taken off the net before the tree is built and hung on the register tree afterwards, next to the registers at their pins.
 

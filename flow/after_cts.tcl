@@ -82,6 +82,30 @@ foreach name $::bmd_macro_clocks {
     [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# GATE DRIVERS
+# The tree builder moves each clock gate to the middle of its registers, so that the gates stand up
+# to 80 um from where flow/clock_trunk.tcl set their hub's gate driver level with them. Each gate
+# driver moves again, along the trunk, level with the centre of its gates' clock pins.
+foreach side {south north} {
+  set driver [$block findInst clock_${side}_gates]
+  set net [[$driver findITerm Y] getNet]
+  set heights {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend heights [lindex [pin_centre $pin] 1]
+    }
+  }
+  set y [expr {round([tcl::mathop::+ {*}$heights] / double([llength $heights])) - [[$driver getMaster] getHeight] / 2}]
+  utl::info FLW 916 [format "clock_%s_gates from %.1f to %.1f um, level with its %d clock gates." $side \
+    [expr {double([lindex [$driver getLocation] 1]) / $dbu}] [expr {double($y) / $dbu}] [llength $heights]]
+  $driver setPlacementStatus PLACED
+  $driver setLocation [lindex [$driver getLocation] 0] $y
+}
+detailed_placement
+foreach side {south north} {
+  [$block findInst clock_${side}_gates] setPlacementStatus FIRM
+}
+
 # CLOCK NET SPLITS
 # Leaf nets route on M2 and M3 as signals, since the global router keeps the clock layer range for
 # the upper nets only, and upper nets beside the east macros' pins detoured to 2.8 times their
@@ -136,6 +160,10 @@ proc worst_load_slew {net} {
 
 set levelled {}
 for {set round 0} {$round < 6} {incr round} {
+  # The timer does not time a new buffer's output before the loads that it takes over, which then keep
+  # their old slews (run 38: a net cut down to one register still read the 130.6 ps of its whole leaf,
+  # and 100 splits piled 40 buffers onto one net at 331 ps). The timing graph is built again each round.
+  sta::network_changed_non_sdc
   estimate_parasitics -placement
   set misses {}
   foreach net [$block getNets] {
