@@ -366,3 +366,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      -
      - 56,289 (``make slvt-check``)
+   * - :doc:`38_clock_tree`
+     - the flow of fae8eba to global routing, and the tree stage again for each trial: the cuts of the tree stage mended (the timing graph built again each round) and the gate drivers moved level with their gates; ``make clock-check`` passes at the tree stage
+     - +4.77 (tree stage)
+     -
+     - +12.84 (tree stage)
+     - 0
+     -
+     -
+     -
