@@ -375,3 +375,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      -
      -
      -
+   * - :doc:`39_release`
+     - ``make signoff`` at 1c6eee7, release 1.3: every clock figure passes, the ECO routed without a marker; SIGNOFF FAIL on ``rtl`` (renamed decompressor arrays) and ``record``; ``make two-instance`` fails
+     - +32.9
+     -
+     - +8.6
+     - 0
+     - 0
+     - 7,739.2
+     - 54,393 at synthesis
