@@ -115,11 +115,12 @@ release_held
 utl::info FLW 947 "ECO routing ([expr {$full ? "full" : "changed nets"}]) ended with $markers markers."
 set round_file $::env(RESULTS_DIR)/7_eco_${pass}_marker_round
 if {$markers && !$full && ![file exists $round_file]} {
-  # The nets that the markers name, as the report writes them (net:NAME, with brackets escaped).
+  # The nets that the markers name, as the report writes them (net:NAME), which is the database's
+  # name with its brackets escaped (run 40 stopped here when the escapes were taken off first).
   set names {}
   foreach line [regexp -all -inline -line {^\s*srcs:.*$} $report] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set names [string map {\\ {}} $name] 1
+      dict set names $name 1
     }
   }
   set destroyed {}

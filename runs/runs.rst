@@ -384,3 +384,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0
      - 7,739.2
      - 54,393 at synthesis
+   * - :doc:`40_release`
+     - ``make signoff`` at f695220: stopped in the ECO's clock pass, where the markers' round did not find a net named with brackets (``FLW-0974``)
+     - -62.03 before the ECO
+     -
+     - -0.50 before the ECO
+     - 0
+     - 2 (ECO clock pass)
+     -
+     -
