@@ -62,6 +62,13 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -min [expr {-0.05 * $period}] $chain_inputs
   set_output_delay {*}$outside -max [expr {0.55 * $period}] $chain_outputs
   set_output_delay {*}$outside -min 0 $chain_outputs
+  if {$sdc_mode eq "flow"} {
+    # The flow keeps the chained outputs from changing earlier than 6% of the cycle past our mean
+    # arrival (plus the hold uncertainty). With the inputs' 5% and the hold uncertainty, the capturing
+    # neighbour may then be clocked up to 6% + 5% of 893 ps + 8 ps = 106 ps after the launching one,
+    # which the 0 of the port budget alone does not give (53 ps). Sign-off's modes keep the budget's 0.
+    set_output_delay {*}$outside -min [expr {-0.06 * $period}] $chain_outputs
+  }
 
   # DOSE, NORTH
   set_output_delay {*}$outside -max [expr {0.55 * $period}] $dose_outputs

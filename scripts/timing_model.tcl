@@ -115,16 +115,31 @@ dict for {key values} $delays {
 }
 
 # CHECK MARGINS
-# With the derates of sign-off, then without them, which must give the base view's own margins.
-set derated [input_margins $inputs]
+# With the derates of sign-off at each input transition of the view's tables, since the cells behind a
+# chained input slow down with the neighbour's slew (about 40 ps at SS). Then without derates at an
+# ideal transition, which must give the base view's own margins.
+set slews {5 10 20 40 80 160}
+puts $file "slews $slews"
+set derated [dict create]
+foreach slew $slews {
+  set_input_transition $slew $inputs
+  dict for {key value} [input_margins $inputs] {
+    dict lappend derated $key $value
+  }
+}
+set_input_transition 0 $inputs
 unset_timing_derate
 set plain [input_margins $inputs]
-dict for {key value} $derated {
+dict for {key values} $derated {
+  if {[llength $values] != [llength $slews]} {
+    puts "FAIL $key has [llength $values] margins for [llength $slews] transitions"
+    exit 1
+  }
   if {![dict exists $plain $key]} {
     puts "FAIL $key has no margin without derates"
     exit 1
   }
-  puts $file [format "input %s %.4f %.4f" $key $value [dict get $plain $key]]
+  puts $file [format "input %s %.4f %s" $key [dict get $plain $key] [join [lmap value $values {format %.4f $value}]]]
 }
 close $file
 puts "view at $corner written to $::env(BMD_MODEL), port figures to $::env(BMD_FIGURES)"

@@ -2,7 +2,9 @@
 """Move the arcs of a view from write_timing_model to the derated figures of scripts/timing_model.tcl.
 
 The late view gets the late clock-to-output delays and the early view the early ones, for reading
-with read_liberty -max and -min. Both get the derated setup and hold margins. A base view in which an
+with read_liberty -max and -min. Both get the derated setup and hold margins, as tables over the
+input's transition (check_template), in place of the base view's margins at an ideal transition. A
+base view in which an
 input other than the clock has no setup check, or an output no clock-to-output arc, is refused. Run 13's
 base view at SS fails on scan_en.
 Usage: timing_view.py BASE.lib FIGURES.txt LATE.lib EARLY.lib
@@ -27,6 +29,7 @@ def fail(message):
 
 def read_figures(path):
     loads = None
+    slews = None
     delays = {}
     margins = {}
     with open(path) as file:
@@ -34,18 +37,25 @@ def read_figures(path):
             words = line.split()
             if words and words[0] == 'loads':
                 loads = [float(word) for word in words[1:]]
+            elif words and words[0] == 'slews':
+                slews = [float(word) for word in words[1:]]
             elif len(words) >= 5 and words[0] == 'output' and words[2] in ('late', 'early'):
                 delays[tuple(words[1:4])] = [float(word) for word in words[4:]]
-            elif len(words) == 6 and words[0] == 'input' and words[2] in ('setup', 'hold'):
-                margins[tuple(words[1:4])] = (float(words[4]), float(words[5]))
+            elif len(words) >= 6 and words[0] == 'input' and words[2] in ('setup', 'hold'):
+                margins[tuple(words[1:4])] = ([float(word) for word in words[5:]], float(words[4]))
             else:
                 fail(f'{path}:{number}: unparsed line: {line.rstrip()}')
     if not loads:
         fail(f'{path} has no loads')
+    if not slews:
+        fail(f'{path} has no input transitions')
+    for key, (values, _) in margins.items():
+        if len(values) != len(slews):
+            fail(f'{path}: {" ".join(key)} has {len(values)} margins for {len(slews)} transitions')
     for key, values in delays.items():
         if len(values) != len(loads):
             fail(f'{path}: {" ".join(key)} has {len(values)} delays for {len(loads)} loads')
-    return loads, delays, margins
+    return loads, slews, delays, margins
 
 
 def uncovered(lines):
@@ -103,7 +113,7 @@ def rewrite_group(lines, pin, side, loads, delays, used):
     return out
 
 
-def rewrite_check(lines, pin, check, margins, used):
+def rewrite_check(lines, pin, check, slews, margins, used):
     out = []
     replaced = 0
     table = None
@@ -111,6 +121,7 @@ def rewrite_check(lines, pin, check, margins, used):
         match = TABLE.match(line)
         if match:
             table = match.group(2)
+            header = (len(out), match)
         match = VALUES.match(line)
         if match and table in ('rise_constraint', 'fall_constraint'):
             edge = 'rise' if table == 'rise_constraint' else 'fall'
@@ -120,7 +131,13 @@ def rewrite_check(lines, pin, check, margins, used):
                 base = float(match.group(2))
                 if abs(base - plain) > 0.05:
                     fail(f'{pin} {check} {edge}: {plain:.4f} ps without derates, the base view has {base:.4f}')
-                line = f'{match.group(1)}values("{derated:.5f}");'
+                number, opening = header
+                if opening.group(3) != 'scalar':
+                    fail(f'{pin} {check} {edge}: the base view has a {opening.group(3)} table, not a scalar')
+                out[number] = f'{opening.group(1)}{table}(check_template) {{'
+                indent = match.group(1)
+                out.append(f'{indent}index_1("{", ".join(f"{slew:.5f}" for slew in slews)}");')
+                line = f'{indent}values("{",".join(f"{value:.5f}" for value in derated)}");'
                 used.add(key)
                 replaced += 1
             table = None
@@ -128,7 +145,7 @@ def rewrite_check(lines, pin, check, margins, used):
     return out, replaced
 
 
-def rewrite(lines, side, loads, delays, margins, used):
+def rewrite(lines, side, loads, slews, delays, margins, used):
     out = []
     pin = None
     kept = []
@@ -145,7 +162,7 @@ def rewrite(lines, side, loads, delays, margins, used):
             if kind == 'rising_edge':
                 out += rewrite_group(group, pin, side, loads, delays, used)
             elif kind in CHECKS:
-                group, replaced = rewrite_check(group, pin, CHECKS[kind], margins, used)
+                group, replaced = rewrite_check(group, pin, CHECKS[kind], slews, margins, used)
                 out += group
                 if not replaced:
                     kept.append(f'{pin} {CHECKS[kind]}')
@@ -162,7 +179,7 @@ def main():
     if len(sys.argv) != 5:
         fail('usage: timing_view.py BASE.lib FIGURES.txt LATE.lib EARLY.lib')
     base, figures, late, early = sys.argv[1:]
-    loads, delays, margins = read_figures(figures)
+    loads, slews, delays, margins = read_figures(figures)
     with open(base) as file:
         lines = file.read().split('\n')
     library = re.compile(r'^library \((\w+)\) \{$')
@@ -175,9 +192,20 @@ def main():
     if missing:
         fail(f'{base}: {len(missing)} of {len(pins)} ports without arcs: {", ".join(missing[:4])}')
 
+    templates = [number for number, line in enumerate(lines) if line.startswith('  lu_table_template(')]
+    if not templates:
+        fail(f'{base} has no table template')
+    end = lines.index('  }', templates[-1])
+    lines[end + 1:end + 1] = [
+        '  lu_table_template(check_template) {',
+        '    variable_1 : constrained_pin_transition;',
+        f'    index_1("{", ".join(f"{slew:.5f}" for slew in slews)}");',
+        '  }',
+    ]
+
     used = set()
     for side, view in (('late', late), ('early', early)):
-        out, kept = rewrite(lines, side, loads, delays, margins, used)
+        out, kept = rewrite(lines, side, loads, slews, delays, margins, used)
         if side == 'early':
             out[0] = library.sub(r'library (\1_early) {', out[0])
         with open(view, 'w') as file:
