@@ -31,10 +31,10 @@ Chain hop and clock skew
 
 Each chained port has 55% of the 893 ps cycle outside the block, which leaves 402 ps inside each end of a hop. Two ends take 804 ps, and 89 ps remain for the channel and the clock skew between the two instances. Skew here means the difference between the mean clock arrivals at the registers of two adjacent instances, that is the chip's skew at their ``clk`` pins plus any spread between the two copies of our tree.
 
-- Hold. The chained inputs are hold-safe for data that changes 45 ps before our mean arrival (a ``-min`` input delay of -5%). A neighbour's output changes about 50 ps after its own clock at FF, so the capturing instance may be clocked up to about 100 ps (45 + 50) after the launching one.
+- Hold. The chained inputs are hold-safe for data that changes 45 ps before our mean arrival (a ``-min`` input delay of -5%). The flow repairs hold on every chained output against a bound of 61.6 ps after the instance's own mean arrival (6% of the cycle and the 8 ps of hold uncertainty), so that the capturing instance may be clocked up to 106 ps after the launching one. The two-instance check times that at 100 ps.
 - Setup. Of the 89 ps we keep about 14 ps for the channel and as margin, so the launching instance may be clocked up to about 75 ps after the capturing one.
 
-Halo frames cross in both directions, so every instance launches to and captures from both neighbours. In practice adjacent instances must be within 75 ps of each other either way. The 50 ps output delay at FF is an estimate. The two-instance check times two abutted instances flat with the neighbour's clock moved by these amounts.
+Halo frames cross in both directions, so every instance launches to and captures from both neighbours. In practice adjacent instances must be within 75 ps of each other either way. The two-instance check times two abutted instances flat with the neighbour's clock moved by these amounts.
 
 Outermost instances
 ===================
@@ -183,7 +183,7 @@ The chip reads one pair of views per corner, in functional mode and in scan shif
 
 The insertion delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, the same in the late and the early view, read from the views of run 18. Every register and macro is clocked on the rising edge, so the fall figures time no path. In a tool that times each mode and corner as a scene of its own (OpenSTA's ``define_scene`` with ``-liberty_max`` and ``-liberty_min``), the func and shift scenes of a corner name the same two files.
 
-The late and early views differ only in their clock-to-output arcs, which hold the late and the early delay of each output. Both carry the setup and hold margins of every input. The block's own derates are already in these arcs: 5% on cells and nets, 10% on the fakeram macros, on the clock paths inside the block too. The chip sets no cell derate on ``jabugo_bmd``, only on its own cells and nets. The ``setup_rising`` arc of ``rst_n`` is the plain one, without derates, since that input is bounded by a maximum delay rather than timed to a register. The clock tree arcs are also without derates.
+The late and early views differ only in their clock-to-output arcs, which hold the late and the early delay of each output. Both carry the setup and hold margins of every input, as tables over the input's transition from 5 to 160 ps (``constrained_pin_transition``), since the cells behind a chained input slow down with the neighbour's slew. The block's own derates are already in these arcs: 5% on cells and nets, 10% on the fakeram macros, on the clock paths inside the block too. The chip sets no cell derate on ``jabugo_bmd``, only on its own cells and nets. The ``setup_rising`` arc of ``rst_n`` is the plain one, without derates, since that input is bounded by a maximum delay rather than timed to a register. The clock tree arcs are also without derates.
 
 Each view is written in mode ``func`` with the case analysis on ``scan_en`` removed, so it carries the arcs of both modes. ``scan_in`` has its setup and hold checks and ``scan_out`` its clock-to-output arcs in either mode, because the kit's scan flops keep unconditional check arcs on ``SI`` and ``D``. On run 13's netlist, sessions of mode ``func`` and mode ``shift`` give every port the same figures within 0.01 ps at all three corners, with the one exception described below. Both modes hold ``scan_en`` constant, so its setup and hold checks come from the release alone. They serve the switch between shift and capture at the 200 MHz shift clock, and the chip's case analysis (0 in func, 1 in shift) turns them off in the two modes. The figures below come from the views of run 18.
 
