@@ -539,9 +539,9 @@ The chained inputs have a ``-min`` input delay of -5%, -45 ps, so every chained 
 - Hold. The port budget's ``-min`` output delay of 0 lets a chained output change as early as 8 ps after our mean arrival, so the budgets alone keep a neighbour hold-safe for only 45 + 8 = 53 ps of skew. The flow therefore reads the chained outputs with a ``-min`` output delay of -6%, -53.6 ps, in its own mode only, and repairs hold against it, so that no chained output is to change earlier than 61.6 ps after our mean arrival, and the capturing instance may see its clock up to 45 + 53.6 + 8 = 106 ps after the launching one. Sign-off's modes keep the budget's 0, which is the looser bound. Run 39, laid out before this bound, read flat hold down to -2.56 ps at FF with the neighbour's clock 100 ps late: its halo output flops are clocked up to 13 ps before the mean arrival, and their flop and buffer give about 52 ps at FF.
 - Setup. Of the 89 ps between the two inside budgets we keep about 14 ps for the channel and as margin, and allow the launching instance's clock to arrive up to 75 ps after the capturing one's.
 
-The two-instance check times two abutted instances flat with the neighbour's clock moved by 100 ps and by 75 ps. The cost is hold buffering on the 149 chained inputs, about 45 ps more at FF than a plain input needs, and on the 149 chained outputs, up to about 35 ps at FF on run 39's database; each takes roughly twice its FF delay out of the 402 ps at SS.
+The two-instance check times two abutted instances flat with the neighbour's clock moved by 100 ps and by 75 ps. The cost is hold buffering on the 149 chained inputs, about 45 ps more at FF than a plain input needs, and on the 149 chained outputs, up to about 35 ps at FF on run 39's database; each takes roughly twice its FF delay out of the 402 ps at SS. Run 41, the first layout with the output bound, passed the check at SS, TT and FF, with flat hold at FF of +30.45 ps or more on every chained net, and its hold buffers rose to 2,310 from run 39's 1,917.
 
-The Liberty views give each input's setup and hold margin as a table over the input's transition, from 5 to 160 ps. A chained input's first cell is often a hold buffer, whose delay grows with the neighbour's slew (about 40 ps at SS), so a margin taken at an ideal transition was up to 12.35 ps off flat timing at SS on run 39's database; with the tables the same database reads within 4.26 ps for setup and 6.42 ps for hold.
+The Liberty views give each input's setup and hold margin as a table over the input's transition, from 5 to 160 ps. A chained input's first cell is often a hold buffer, whose delay grows with the neighbour's slew (about 40 ps at SS), so a margin taken at an ideal transition was up to 12.35 ps off flat timing at SS on run 39's database; with the tables the same database reads within 4.26 ps for setup and 6.42 ps for hold, and run 41's within 4.76 and 6.97 ps.
 
 SRAM timing
 -----------

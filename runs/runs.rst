@@ -393,3 +393,21 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 2 (ECO clock pass)
      -
      -
+   * - :doc:`41_release`
+     - ``make signoff`` at d6a9f30 (resumed in the ECO's hold pass): SIGNOFF PASS with ``--record``; ``make two-instance`` passes; ``make clock-check`` fails (a tree cell input at 75.5 ps at TT)
+     - +3.4
+     -
+     - +7.3
+     - 0
+     - 0
+     - 7,730.6
+     - 53,862 at synthesis
+   * - :doc:`41_release` (run 42)
+     - ``make signoff`` at ab87053 beside run 41: the ECO's markers' round routed its clock pass clean; stopped in the timing pass
+     - -66.63 before the timing pass
+     -
+     - -8.48 before the timing pass
+     - 0
+     - 0 (ECO clock pass, second session)
+     -
+     -
