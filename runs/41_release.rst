@@ -71,7 +71,7 @@ Our own checks
 
 The slow pin is a tree cell's input at the far end of ``clknet_2_2__leaf_u_gate_lanes[0].u_gate.gated_clk``: its driver ``clkbuf_2_2__f_u_gate_lanes[0].u_gate.gated_clk`` sits at y = 253 um, and of its seven leaf buffers six lie within 46 um of it, the seventh 55 um to the south. Its siblings read 24 to 41 ps at TT on the timing pass's database. Its final route in ``6_final.def`` leaves the driver eastward and reaches the buffer in short pieces with many layer changes: south of y = 240 um it holds 26.1 um of M3, 18.8 um of M4, 2.4 um of M2, 1.5 um of M6 and only 15.3 um of M5, where the tree stage's estimate takes the whole branch on M5. Global routing had moved the net to the trunk rule, and the ECO's clock pass splits only leaf nets, since a copy of an upper net's driver moves the long wire to the copy's input net. The pin read 62.5 ps before the ECO and 75.5 ps after it, with the net's wires held; the other nets rerouted around it are the likely cause of the rise, which was not measured. The same tree in runs 40 and 42 read 57.4 ps at SS at that pin before the ECO, and in run 42, whose markers' round routed that net again, the pin was no longer over 56 ps at SS after the clock pass.
 
-The flow already gives the global router M4 to M6 for clock nets (``MIN_CLK_ROUTING_LAYER = M4``), where M5 is the only vertical layer, so the branch's 26.1 um of M3 and 2.4 um of M2 lie outside the layers that its guides could hold; whether its guides or the detailed router put them there was not read in this run.
+The flow already gives the global router M4 to M6 for clock nets (``MIN_CLK_ROUTING_LAYER = M4``), where M5 is the only vertical layer, so the branch's 26.1 um of M3 and 2.4 um of M2 lie outside the layers that its guides could hold. In ``route.guide``, written by global routing before the net was moved to the trunk rule and routed again incrementally, the net's M2 and M3 guides are only the eight pin boxes (0.57 um tiles), so the detailed router laid those pieces outside its guides; the incremental route's guides were not read.
 
 Release 1.3 is not signed off by run 41: sign-off passes with its record, and our clock check fails. ``signoff/pending`` lists it as ``clock_slew_release_1_3``.
 
