@@ -73,6 +73,10 @@ The slow pin is a tree cell's input at the far end of ``clknet_2_2__leaf_u_gate_
 
 The flow already gives the global router M4 to M6 for clock nets (``MIN_CLK_ROUTING_LAYER = M4``), where M5 is the only vertical layer, so the branch's 26.1 um of M3 and 2.4 um of M2 lie outside the layers that its guides could hold. In ``route.guide``, written by global routing before the net was moved to the trunk rule and routed again incrementally, the net's M2 and M3 guides are only the eight pin boxes (0.57 um tiles), so the detailed router laid those pieces outside its guides; the incremental route's guides were not read.
 
+The second input over the limit is ``clock_split_0/A``, 68.3 ps at TT: the buffer that the ECO's clock pass added for a slow load of ``clknet_0_u_gate_lanes[1].u_gate.gated_clk``, whose input hangs on the driver's own input net.
+
+A probe after the run took the wires of ``clknet_2_2__leaf_u_gate_lanes[0].u_gate.gated_clk`` out of a copy of run 41's final database and routed that net in one session of ``flow/eco_route.tcl`` (0 markers), then extracted it with the kit's rules: ``clkbuf_leaf_1_u_gate_lanes[0].u_gate.gated_clk/A`` fell from 75.5 to 58.0 ps at TT, still over 56 ps, and ``clock_split_0/A`` stayed at 68.3 ps. Routing the net again is therefore not enough on its own. The probe's database is not part of any release.
+
 Release 1.3 is not signed off by run 41: sign-off passes with its record, and our clock check fails. ``signoff/pending`` lists it as ``clock_slew_release_1_3``.
 
 The layout picture ``runs/route.png`` is drawn from run 41's final database by ``make route-image``.
