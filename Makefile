@@ -36,8 +36,8 @@ final:
 # The ECO repairs the routed database in three passes, each into 6_1_fill.odb, from which the final
 # report makes 6_final.odb and its SPEF again. The clock pass moves slow clock loads, the timing
 # pass then repairs against the extracted tree, and the hold pass mends what the timing pass's
-# reroute left. Where it finds no miss, the hold pass chooses threshold-voltage swaps that recover
-# setup, and flow/vt_swaps.tcl makes them on the database, which keeps its wires and its SPEF.
+# reroute left. Where the vt pass then finds no miss, it chooses threshold-voltage swaps that
+# recover setup, and flow/vt_swaps.tcl makes them on the database, which keeps its wires and its SPEF.
 eco: $(RESULTS)/7_eco.done
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
@@ -69,8 +69,9 @@ $(RESULTS)/7_eco.done: flow/eco.tcl flow/eco_route.tcl flow/trunk_frames.tcl flo
 	BMD_ECO_PASS=hold $(ECO_RUN) RUN_LOG_NAME_STEM=7_3_eco_hold
 	$(call ECO_ROUTE,hold,7_3_eco_hold)
 	$(ECO_REPORT)
+	BMD_ECO_PASS=vt $(ECO_RUN) RUN_LOG_NAME_STEM=7_4_eco_vt
 	if [ -f $(RESULTS)/7_eco_vt_swaps.txt ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swaps.tcl RUN_LOG_NAME_STEM=7_4_vt_swaps; fi
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swaps.tcl RUN_LOG_NAME_STEM=7_5_vt_swaps; fi
 	$(ORFS) do-gds
 	touch $@
 

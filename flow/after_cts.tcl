@@ -114,11 +114,17 @@ foreach side {south north} {
 # from its driver goes to a copy of that driver at the half's centre, fed from the driver's input,
 # so that both halves keep their depth. A clock gate's root buffer is not copied, since the gate
 # would then drive the long wire to the copy. Its loads are shared once among new buffers one
-# level below it, each at the centre of at most six.
+# level below it, each at the centre of at most six, or halfway to a lone load.
 # With ideal clocks, the slews of loads moved to a new net are not timed again.
+# Upper nets, whose loads are clock buffers, are also estimated at M3's resistance and held to
+# 48 ps there. Routed, their long branches ran on M3 and M4 as much as on M5: in run 41 the two
+# slowest tree-cell inputs at TT, 62.5 and 58.7 ps on the routed database, read 42.8 and 43.0 ps at
+# SS with M5 wires here, under the 45 ps target, and 51.6 and 58.2 ps with M3 wires. On the same
+# database, the upper-net loads that read over 48 ps with M3 wires lie in six tree nets.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set clock_slew_target 45
+set upper_slew_target 48
 set cut_index 0
 proc group_centre {group} {
   set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
@@ -147,6 +153,26 @@ proc load_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc drives_clock_cells {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf_|clock_cut_|clock_level_)} [[$driver getInst] getName]]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
 proc worst_load_slew {net} {
   set worst 0
   foreach iterm [$net getITerms] {
@@ -166,16 +192,29 @@ for {set round 0} {$round < 6} {incr round} {
   sta::network_changed_non_sdc
   estimate_parasitics -placement
   set misses {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(clkbuf_|clock_cut_|clock_level_)} [[$driver getInst] getName]]} continue
+  set missed {}
+  foreach net [tree_nets] {
     set slew [worst_load_slew $net]
     if {$slew > $clock_slew_target} {
-      lappend misses [list $net $driver $slew]
+      lappend misses [list $net [$net getFirstOutput] $slew]
+      lappend missed [$net getName]
     }
   }
-  utl::info FLW 925 [format "Round %d: %d tree nets over %d ps at a load." $round [llength $misses] $clock_slew_target]
+  set_wire_rc -clock -layer M3
+  estimate_parasitics -placement
+  set upper 0
+  foreach net [tree_nets] {
+    if {[$net getName] in $missed || ![drives_clock_cells $net]} continue
+    set slew [worst_load_slew $net]
+    if {$slew > $upper_slew_target} {
+      lappend misses [list $net [$net getFirstOutput] $slew]
+      incr upper
+    }
+  }
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  utl::info FLW 925 [format "Round %d: %d tree nets over %d ps at a load, %d more upper nets over %d ps with M3 wires." \
+    $round [expr {[llength $misses] - $upper}] $clock_slew_target $upper $upper_slew_target]
   if {![llength $misses]} break
 
   foreach miss $misses {
@@ -192,8 +231,16 @@ for {set round 0} {$round < 6} {incr round} {
       if {[$net getName] in $levelled} continue
       lappend levelled [$net getName]
       set groups [load_groups $loads [expr {min(6, ([llength $loads] + 1) / 2)}]]
+      lassign [load_centre $driver] driver_x driver_y
       foreach group $groups {
         lassign [group_centre $group] x y
+        # A lone load gains nothing from a buffer beside it, since its whole wire then stays on the
+        # root's net (run 43, a trial of the tree stage on run 41's placement: 54.4 ps at SS with M3 wires,
+        # from the root to a level buffer over 55 um away). Its buffer stands halfway along that wire instead.
+        if {[llength $group] == 1} {
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+        }
         set buffer [odb::dbInst_create $block $master clock_level_$level_index]
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
         $buffer setPlacementStatus PLACED
@@ -250,6 +297,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   detailed_placement
 }
+sta::network_changed_non_sdc
 estimate_parasitics -placement
 set over 0
 foreach net [$block getNets] {
@@ -258,7 +306,17 @@ foreach net [$block getNets] {
     incr over
   }
 }
-utl::info FLW 930 "$over clock nets over $clock_slew_target ps at a load after the splits."
+set_wire_rc -clock -layer M3
+estimate_parasitics -placement
+foreach net [tree_nets] {
+  if {[drives_clock_cells $net] && [worst_load_slew $net] > $upper_slew_target} {
+    utl::info FLW 929 [format "%s: %.1f ps at a load with M3 wires after the splits." [$net getName] [worst_load_slew $net]]
+    incr over
+  }
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+utl::info FLW 930 "$over clock nets over their targets at a load after the splits."
 
 # ROOT BALANCE
 # The subtrees below the band taps and the clock gates differ in depth. A root whose registers are

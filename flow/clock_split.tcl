@@ -6,14 +6,24 @@ proc is_clock_cell {inst} {
   return [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
 }
 
+# A buffer of the tree builder or of the tree stage's splits, as against the trunk's own buffers
+# (clock_trunk_*, clock_delay_*, clock_*_gates), which flow/clock_trunk.tcl and the root balance
+# place.
+proc is_tree_buffer {inst} {
+  return [regexp {^(clkbuf_|clock_cut_|clock_level_|clock_macro_|clock_route_split_|clock_split_)} [$inst getName]]
+}
+
 # The input pins of clock nets whose slew at the slow corner is over the limit, as a dict of net
-# name to pins. The trunk nets are left alone, since a split there would unbalance the branches.
+# name to pins. The nets of the trunk's own buffers are left alone, since a split there would
+# unbalance the branches; a tree net that global routing moved to the trunk's rule is not one.
 proc slow_clock_loads {limit} {
   set slow {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set rule [$net getNonDefaultRule]
-    set trunk [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+    set driver [$net getFirstOutput]
+    set trunk [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"
+                     && ($driver eq "NULL" || ![is_tree_buffer [$driver getInst]])}]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -32,10 +42,14 @@ proc slow_clock_loads {limit} {
   return $slow
 }
 
-# The slow loads of a net move to a copy of its driving buffer among them, driven from that
-# buffer's own input net, so that they keep their depth in the tree. The copies are named
-# PREFIX_N and their nets PREFIX_net_N, and are placed at the centre of their loads, for the
-# detailed placer to legalise.
+# The slow loads of a net move to a copy of its driving buffer, driven from that buffer's own input
+# net, so that they keep their depth in the tree. The copies are named PREFIX_N and their nets
+# PREFIX_net_N, with the net's non-default rule, and are placed for the detailed placer to legalise:
+# at the centre of their loads where those are registers or memories, and beside the driver where a
+# load is a clock buffer or gate, or where a clock gate drives the driver. A copy far from the
+# driver's input moves the long wire upstream onto that input: in run 41, clock_split_0, placed
+# at its load 55 um from a clock gate's root buffer, read 68.3 ps at its input at TT, which the
+# gate drove.
 proc split_clock_loads {slow prefix} {
   set block [ord::get_db_block]
   set index 0
@@ -51,23 +65,39 @@ proc split_clock_loads {slow prefix} {
       utl::warn FLW 942 "$name: no buffer drives it, its slow clock pins are left as they are."
       continue
     }
-    set xs [lmap pin $pins {expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}}]
-    set ys [lmap pin $pins {expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}}]
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set input_net [[$driver findITerm A] getNet]
+    set source [$input_net getFirstOutput]
+    set beside [expr {$source ne "NULL" && [string match "ICG*" [[[$source getInst] getMaster] getName]]}]
+    foreach pin $pins {
+      if {[is_clock_cell [$pin getInst]]} {
+        set beside 1
+      }
+    }
     set master [$driver getMaster]
+    if {$beside} {
+      lassign [$driver getLocation] x y
+      set x [expr {$x + [$master getWidth] / 2}]
+    } else {
+      set xs [lmap pin $pins {expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}}]
+      set ys [lmap pin $pins {expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}}]
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    }
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm A] connect $input_net
     set split_net [odb::dbNet_create $block ${prefix}_net_$index]
     $split_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $split_net setNonDefaultRule [$net getNonDefaultRule]
+    }
     [$buffer findITerm Y] connect $split_net
     foreach pin $pins {
       $pin disconnect
       $pin connect $split_net
     }
-    utl::info FLW 943 "$name: [llength $pins] clock pins onto [$buffer getName]."
+    utl::info FLW 943 "$name: [llength $pins] clock pins onto [$buffer getName][expr {$beside ? ", beside its driver" : ""}]."
     incr index
   }
   return $index

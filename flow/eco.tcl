@@ -86,13 +86,14 @@ if {$pass eq "clock"} {
   set slow_clock_pins {}
   set needed [expr {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $unbuffered]
     || [llength $unbuffered_inputs] || $slew_misses || $capacitance_misses}]
-} elseif {$pass eq "hold"} {
+} elseif {$pass in {hold vt}} {
   set slow_clock_pins {}
   set unbuffered {}
   set unbuffered_inputs {}
-  set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $capacitance_misses}]
+  set misses [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $capacitance_misses}]
+  set needed [expr {$pass eq "hold" && $misses}]
 } else {
-  utl::error FLW 944 "BMD_ECO_PASS is '$pass', not clock, timing or hold."
+  utl::error FLW 944 "BMD_ECO_PASS is '$pass', not clock, timing, hold or vt."
 }
 
 # NOTHING TO FIX
@@ -107,9 +108,11 @@ file delete $::env(RESULTS_DIR)/7_eco_changed $::env(RESULTS_DIR)/7_eco_route.od
 # The timing pass repairs setup to 30 ps on wires that it has not routed yet, and their routed wires
 # take back part of it: 30.05 ps before its reroute and 20.71 ps after in run 22, 30.16 and 21.13 in
 # run 23 with the placement estimate above. The loss lies in one routed net: a slew buffer's net of
-# 73 loads in a box of 9 by 7 um, with 41.4 ps of wire delay to its farthest load. So when the hold
-# pass finds no miss but setup under the timing pass's margin, it repairs setup to that margin on
-# the extracted wires by changes of threshold voltage alone. The R, L and SL flavours of a kit cell
+# 73 loads in a box of 9 by 7 um, with 41.4 ps of wire delay to its farthest load. So after the hold pass
+# and its reroute, the vt pass, where it finds no miss but setup under the timing pass's margin,
+# repairs setup to that margin on the extracted wires by changes of threshold voltage alone. Up to
+# run 41 the hold pass made this recovery only where it found no miss itself, and run 41's, which
+# mended hold, ended at +3.37 ps of setup at SS. The R, L and SL flavours of a kit cell
 # have the same pins and obstructions in the kit's LEF but for the threshold layer, so every wire
 # stays as it is and the SPEF of this database stays valid: nothing is routed or extracted again.
 # The resizer's own swaps take out the wires of every net on a swapped cell (24 nets of 11 cells in
@@ -124,7 +127,11 @@ proc vt_base {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
   return $base
 }
-if {$pass eq "hold" && !$needed && $setup_slack < $vt_setup_margin} {
+if {$pass eq "vt" && $misses} {
+  utl::warn FLW 968 [format "No threshold-voltage recovery: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance misses." \
+    $setup_slack $hold_slack $slew_misses $capacitance_misses]
+}
+if {$pass eq "vt" && !$misses && $setup_slack < $vt_setup_margin} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
