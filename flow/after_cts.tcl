@@ -235,8 +235,9 @@ for {set round 0} {$round < 6} {incr round} {
       foreach group $groups {
         lassign [group_centre $group] x y
         # A lone load gains nothing from a buffer beside it, since its whole wire then stays on the
-        # root's net (run 43, a trial of the tree stage on run 41's placement: 54.4 ps at SS with M3 wires,
-        # from the root to a level buffer over 55 um away). Its buffer stands halfway along that wire instead.
+        # root's net (run 43, a trial of the tree stage on run 41's placement: 54.4 ps at SS with
+        # M3 wires, from the root to a level buffer over 55 um away). Its buffer stands halfway
+        # along that wire instead.
         if {[llength $group] == 1} {
           set x [expr {($x + $driver_x) / 2}]
           set y [expr {($y + $driver_y) / 2}]
