@@ -408,13 +408,13 @@ The clock enters at the middle of the south edge. A buffered trunk on M5, with a
 
 A tapped trunk would clock the south port registers about 120 ps before the north ones. At SS a buffered M5 trunk costs about 30 ps of cells and 11 ps of wire per 100 um, and taps 300 um apart put the dose registers about 100 ps from the mean, against 30 ps allowed for port registers (DR-11). The subtrees of the south hub start one stage earlier than the north ones, so each subtree root gets a chain of delay buffers up to the latest root's mean arrival at SS.
 
-The clock network is built in SLVT. Every tree net whose estimate at a load reads over 45 ps at SS is cut in two at the tree stage, the far half driven by a copy of its buffer at the same depth. Routed, nets that run clear slew up to about 10 ps more than that estimate, and nets that detour past the east macros' pins several times more (run 15). Leaf nets are routed as signals, on M2 and M3. The timer does not time a new buffer before the loads that it takes over, so the timing graph is built again before each round of cuts; without that, run 38's tree stage cut one leaf down to single registers that still read the whole leaf's 130.6 ps, and piled 40 buffers onto their parent net at 331 ps, which left 386.7 ps at a tree cell input in release 1.3's first layout (run 37).
+The clock network is built in SLVT. Every tree net whose estimate at a load reads over 45 ps at SS is cut in two at the tree stage, the far half driven by a copy of its buffer at the same depth. Routed, nets that run clear slew up to about 10 ps more than that estimate, and nets that detour past the east macros' pins several times more (run 15). Leaf nets are routed as signals, on M2 and M3. Upper nets, whose loads are clock buffers, are estimated a second time with M3's resistance and held to 48 ps at SS there, since their long branches routed on M3 and M4 as much as on M5: in run 41 the two slowest tree-cell inputs, 62.5 and 58.7 ps at TT on the routed database, read 42.8 and 43.0 ps at SS with M5 wires at the tree stage and 51.6 and 58.2 ps with M3 wires. A clock gate's root buffer is not copied, since the gate would then drive the long wire; its loads are shared among new buffers one level below it, each at the centre of at most six, or halfway to a lone load, whose wire would otherwise stay on the root's net (run 43: 54.4 ps with M3 wires to a level buffer 55 um from its root). The timer does not time a new buffer before the loads that it takes over, so the timing graph is built again before each round of cuts; without that, run 38's tree stage cut one leaf down to single registers that still read the whole leaf's 130.6 ps, and piled 40 buffers onto their parent net at 331 ps, which left 386.7 ps at a tree cell input in release 1.3's first layout (run 37).
 
 The tree builder moves each clock gate to the middle of its registers, up to 80 um from where the gate driver was set level with the gates before the tree. Each gate driver therefore moves again along the trunk, level with its gates, once the tree is built; in run 38 the north gate driver moved from 145.5 to 215.9 um, and the worst clock gate input then read 22.9 ps at TT on the tree stage's placement parasitics, where it had read 86.9 ps at SS before the move.
 
 The macro clock pins are taken off the net before the tree is built and hung on the register tree afterwards, next to the registers at their pins.
 
-The placement parasitics of the tree stage miss the detours of a scattered leaf: in run 19, ``clknet_leaf_38`` of the south tap, whose 30 registers lie in four groups up to 47 um apart, read 43.7 ps at SS there, 66.0 ps on the global router's parasitics and 67.0 ps routed. The global router's parasitics are the first that show such a net, so the slow clock nets are mended right after global routing, before detailed routing (``flow/after_global_route.tcl``), with every clock net that has a load over 50 ps at SS on those parasitics. A net whose slow loads include clock buffers or gates takes the trunk's rule, whose M5 wire of 0.12 um is five times the minimum width; a copy of its driver among the slow loads would only move the long wire to the copy's input, as a first trial on run 19 showed (62.2 ps there). A leaf's slow registers move to a copy of its buffer at their centre, driven from the buffer's own input net, so that they keep their depth in the tree. The limit is 6 ps under the routed check's 56 ps, since ``clock_north_tap_net`` read 52.1 ps on the global router's parasitics and 61.5 ps routed in run 19. Run 23 on run 22's tree widened 5 nets and split 6, and routed it read 44.4 ps at the worst register clock pin and 50.9 ps at the worst tree cell input at TT, where run 22 read 64.5 and 58.1 ps. The ECO's clock pass stays, and splits any load that the routed wires still slow past 56 ps.
+The placement parasitics of the tree stage miss the detours of a scattered leaf: in run 19, ``clknet_leaf_38`` of the south tap, whose 30 registers lie in four groups up to 47 um apart, read 43.7 ps at SS there, 66.0 ps on the global router's parasitics and 67.0 ps routed. The global router's parasitics are the first that show such a net, so the slow clock nets are mended right after global routing, before detailed routing (``flow/after_global_route.tcl``), with every clock net that has a load over 50 ps at SS on those parasitics. A net whose slow loads include clock buffers or gates takes the trunk's rule, whose M5 wire of 0.12 um is five times the minimum width; a copy of its driver among the slow loads would only move the long wire to the copy's input, as a first trial on run 19 showed (62.2 ps there). A leaf's slow registers move to a copy of its buffer at their centre, driven from the buffer's own input net, so that they keep their depth in the tree. The limit is 6 ps under the routed check's 56 ps, since ``clock_north_tap_net`` read 52.1 ps on the global router's parasitics and 61.5 ps routed in run 19. Run 23 on run 22's tree widened 5 nets and split 6, and routed it read 44.4 ps at the worst register clock pin and 50.9 ps at the worst tree cell input at TT, where run 22 read 64.5 and 58.1 ps. The ECO's clock pass stays, and splits any load that the routed wires still slow past 56 ps, on a net that global routing moved to the trunk's rule too; the nets of the trunk's own buffers are left alone. Slow registers go to a copy of their buffer at their centre as above. A slow clock buffer or gate, or any slow load of a buffer that a clock gate drives, goes to a copy that stands beside the driver, so that the long wire stays below the copy and no clock gate drives it: in run 41 the clock pass put its copy at the load, 55 um from a clock gate's root buffer, and the copy's input then read 68.3 ps at TT.
 
 The ECO routes again only the nets that it changes, beside trunk wires that it keeps. The detailed router spaces a new wire from a kept wire of the trunk's rule by the new wire's width alone (0.024 um on M5), where the kit asks 0.072 um beside a wire of 0.12 um, and sign-off reads the trunk at the kit's spacing for its width: two such spacings failed sign-off in run 19. While the ECO routes, each kept trunk shape of 1 um or more that is wider than its layer's minimum is therefore framed along its long sides by blockages of the minimum width at the minimum spacing, cut clear of every shape already there (``flow/trunk_frames.tcl``); they go before the database is written. Frames that also met the trunk's own vias made the router take up and reroute the trunk in run 20, and the insertion delay rose to 358.9 ps.
 
@@ -606,7 +606,7 @@ The tree stage's margin follows from how hold moves between the tree stage and t
 
 On average hold gains a little from the tree stage to the routed database, and the margin serves only the tail. The tree stage's margin is the ECO's 10 ps plus the 3.1 ps that the 5th percentile of all classes lost, 13 ps, so that about one endpoint in twenty near the margin is left to the ECO, which repairs it on extracted parasitics. By the distribution above that is about 230 endpoints against about 90 at 15 ps (46 fell under 10 ps in the rebuild at 15 ps, none under 0). The chained inputs lose more (6.2 ps at the 5th percentile) and are left to the ECO in a larger share.
 
-Repair takes one hold buffer a call, the one with the most delay per area among the allowed cells. With the platform's barred list that is ``BUFx2``, about 15 ps at FF, and a chained input took chains of up to nine. The kit's hold buffer ``HB4xp67`` gives about 35 ps at FF and 70 ps at SS in 1.4 times the area of ``BUFx2``; it is barred with the platform's other ``xp`` cells, which are barred to ease congestion, but it has two pins across seven tracks like ``BUFx4``. The tree stage therefore repairs hold in two steps: first with ``HB4xp67`` allowed, where the setup slack stays above 20 ps after each buffer, then with the barred list as before, in steps of one ``BUFx2``. The ECO uses the barred list only, and its timing pass repairs setup to 30 ps, 2 ps over release 1.0's +28.0 ps at SS, since only the routed database shows which paths fall short. Its repair counts no wire on the nets that it makes, and their routed wires took back 9.3 ps in run 22. A placement estimate for those nets, with the extracted parasitics kept for the rest, did not help (run 23: 30.16 ps before the reroute, 21.13 ps after), since the loss lay in the routed net of one slew buffer: 73 loads in a box of 9 by 7 um, with 41.4 ps of wire delay to the farthest. The ECO's hold pass therefore repairs setup again to 30 ps on the extracted database when it finds no miss, by changes of threshold voltage alone: the kit's R, L and SL flavours of a cell differ in the LEF only in the threshold layer, so every wire and the SPEF stay as they are and nothing is routed again (run 23: 11 cells, 21.13 to 30.21 ps, hold unchanged at 9.97 ps). The hold buffers are left out of it, since the resizer takes ``BUFx4``, whose pins differ, for a flavour of ``HB4xp67``, and swaps that would take hold below zero are not kept. The resizer only chooses the swaps, and ``flow/vt_swaps.tcl`` makes them with odb alone, since the resizer's own swaps took out the wires of every net on a swapped cell (24 nets in run 23, which sign-off's routing check found open). Without the 20 ps guard, ``HB4xp67`` took the worst setup path at the tree from +16.9 to +3.5 ps; with it, setup at the tree is unchanged. The guard rests on placement parasitics: routed, an ``HB4xp67`` that drives a long wire took up to twice its delay at the tree (144.4 ps at SS on run 19's worst setup path), so the guard does not hold after routing.
+Repair takes one hold buffer a call, the one with the most delay per area among the allowed cells. With the platform's barred list that is ``BUFx2``, about 15 ps at FF, and a chained input took chains of up to nine. The kit's hold buffer ``HB4xp67`` gives about 35 ps at FF and 70 ps at SS in 1.4 times the area of ``BUFx2``; it is barred with the platform's other ``xp`` cells, which are barred to ease congestion, but it has two pins across seven tracks like ``BUFx4``. The tree stage therefore repairs hold in two steps: first with ``HB4xp67`` allowed, where the setup slack stays above 20 ps after each buffer, then with the barred list as before, in steps of one ``BUFx2``. The ECO uses the barred list only, and its timing pass repairs setup to 30 ps, 2 ps over release 1.0's +28.0 ps at SS, since only the routed database shows which paths fall short. Its repair counts no wire on the nets that it makes, and their routed wires took back 9.3 ps in run 22. A placement estimate for those nets, with the extracted parasitics kept for the rest, did not help (run 23: 30.16 ps before the reroute, 21.13 ps after), since the loss lay in the routed net of one slew buffer: 73 loads in a box of 9 by 7 um, with 41.4 ps of wire delay to the farthest. After the hold pass and its reroute, the ECO's vt pass therefore repairs setup again to 30 ps on the extracted database where it finds no miss, by changes of threshold voltage alone: the kit's R, L and SL flavours of a cell differ in the LEF only in the threshold layer, so every wire and the SPEF stay as they are and nothing is routed again (run 23: 11 cells, 21.13 to 30.21 ps, hold unchanged at 9.97 ps). Up to run 41 the hold pass made this recovery itself, and only where it found no miss; run 41's hold pass mended 8 hold misses, and setup stayed at +3.37 ps at sign-off. The hold buffers are left out of it, since the resizer takes ``BUFx4``, whose pins differ, for a flavour of ``HB4xp67``, and swaps that would take hold below zero are not kept. The resizer only chooses the swaps, and ``flow/vt_swaps.tcl`` makes them with odb alone, since the resizer's own swaps took out the wires of every net on a swapped cell (24 nets in run 23, which sign-off's routing check found open). Without the 20 ps guard, ``HB4xp67`` took the worst setup path at the tree from +16.9 to +3.5 ps; with it, setup at the tree is unchanged. The guard rests on placement parasitics: routed, an ``HB4xp67`` that drives a long wire took up to twice its delay at the tree (144.4 ps at SS on run 19's worst setup path), so the guard does not hold after routing.
 
 Sizing
 ------

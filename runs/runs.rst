@@ -411,3 +411,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      - 0 (ECO clock pass, second session)
      -
      -
+   * - :doc:`43_tree_trial`
+     - tree stage and global routing at 1e5e343 from run 41's placement: no upper net over 48 ps with M3 wires
+     - +7.75 after the tree stage
+     - 0.00
+     - +12.65 after the tree stage
+     - 0
+     -
+     -
+     -
