@@ -301,9 +301,10 @@ These were written for release 1.1, with run 24's figures, and hold for release 
 - The SLVT clock network and its extra buffers cost 2.9 mW over run 13's tree.
 - ``make signoff`` stops at the first failing stage of ``make handoff``, and a build whose figures move by more than 2% fails sign-off's record check until ``runs/signoff.csv`` is written again, so a clean run passes only on a build that reproduces the recorded one.
 - Each call of the detailed router in the ECO does pin access for the whole block and sweeps every tile in its first two passes, whatever it routes. In run 24, 16.7 of the ECO's 26.3 minutes went to routing 122 wires. A routed database with a clock input still over 56 ps at TT would bring back the clock pass and its own routing call (15.4 minutes in run 22), and the ECO would then take over 30 minutes.
-- The ECO's timing pass repairs setup to 30 ps, and the routed wires of the nets it makes take part of it back, 30.16 to 21.13 ps in run 24 (30.05 to 20.71 in run 22, without the placement estimate for those nets, which gained nothing measurable and stays). Threshold-voltage swaps alone recover it (11 cells to SL, +30.2 ps at sign-off in run 24). Up to run 41 the hold pass made them, and only where it found no miss: in run 41 the timing pass's routed nets took its +30.71 ps to -8.26 ps, the hold pass found 8 hold misses, repaired setup to +3.14 ps by two swaps before its reroute, and sign-off read +3.37 ps. Since then a vt pass of its own makes them after the hold pass and its reroute. A shortfall that swaps cannot make up, or a miss left by the hold pass, leaves the setup that the reroute left. The resizer chooses the swaps in a session where its own incremental routing has taken out the swapped cells' wires, so the choice rests on the parasitics read before. The flow read 30.21 ps after the swaps and sign-off's own extraction 30.2 ps. The ECO's repair removes no buffer, since merging two routed nets stops the incremental global router (GRT-0703).
+- The ECO's timing pass repairs setup to 30 ps, and the routed wires of the nets it makes take part of it back, 30.16 to 21.13 ps in run 24 (30.05 to 20.71 in run 22, without the placement estimate for those nets, which gained nothing measurable and stays). Threshold-voltage swaps alone recover it (11 cells to SL, +30.2 ps at sign-off in run 24). Up to run 41 the hold pass made them, and only where it found no miss: in run 41 the timing pass's routed nets took its +30.71 ps to -8.26 ps, the hold pass found 8 hold misses, repaired setup to +3.14 ps by two swaps before its reroute, and sign-off read +3.37 ps. Since then a vt pass of its own makes them after the hold pass and its reroute. In run 44 the timing pass's routed nets took its +30.16 ps to -2.48 ps, the hold pass mended 10 hold misses and left +6.38 ps after its reroute, and the vt pass took that to +30.03 ps by 15 swaps; sign-off read +30.19 ps. A shortfall that swaps cannot make up, or a miss left by the hold pass, leaves the setup that the reroute left. The resizer chooses the swaps in a session where its own incremental routing has taken out the swapped cells' wires, so the choice rests on the parasitics read before. The flow read 30.21 ps after the swaps and sign-off's own extraction 30.2 ps. The ECO's repair removes no buffer, since merging two routed nets stops the incremental global router (GRT-0703).
 - After the clock splits, the global router's parasitics still read 34 loads of 4 clock nets over 50 ps at SS, and read the widened upper nets at the minimum width. Only the routed check holds them (run 24: 44.4 ps at register clock pins and 50.9 ps at a tree cell input at TT). The widened nets and six clock buffers added 0.06 mW of clock power, and detailed routing took 34.2 minutes against run 22's 29.6, with CI beside it for 9 minutes.
-- The ECO's clock pass splits only leaf nets, and leaves a slow input on a net that global routing moved to the trunk rule as it is (``FLW-0941``). In run 41 such an input, a leaf buffer 55 um from its driver, read 62.5 ps at TT on the routed database and 75.5 ps after the ECO, against 56 ps (its branch is routed mostly on M3 and M4, not on M5), so ``make clock-check`` fails on release 1.3's layout. The tree stage's cuts judge the tree on placement parasitics and did not see it. In run 42, on the same tree, the ECO's markers' round routed that net again and the input no longer read over 56 ps at SS; routed again on a copy of run 41's final database it read 58.0 ps at TT. The clock pass's own split buffer of run 41, ``clock_split_0``, hangs on its driver's input net and reads 68.3 ps at TT there.
+- Up to run 41 the ECO's clock pass split only leaf nets and left a slow input on a net that global routing had moved to the trunk rule as it was (``FLW-0941``): in run 41 such an input, a leaf buffer 55 um from its driver, read 62.5 ps at TT on the routed database and 75.5 ps after the ECO, against 56 ps, and the clock pass's own split buffer ``clock_split_0``, placed at its load 55 um from a clock gate's root buffer, read 68.3 ps at its input. The tree stage now also holds upper nets to 48 ps at SS with M3 wires, and the clock pass puts the copy for a slow upper-net load beside the driver. In run 44 the clock pass found no load over 56 ps, and the same leaf buffer's input reads 53.9 ps at TT after the ECO (54.1 ps before it), 2.1 ps under the limit: the tree stage's cut halves a net's loads by position and moves the half whose centre lies farther from the driver, and that buffer fell in the nearer half with two loads beside the driver. The limit is met with little margin, and a routing that detours on that branch, as run 41's did, would take it over. The clock pass remains the repair for such a case; the timing and hold passes split no clock load.
+- Every clock gate's root now has a level of buffers below it (run 44), and the insertion delay is 338.9 ps at SS against the clock check's 350 ps, where run 41's was 326.2 ps.
 - The flops of a leaf are chained from the latest clock to the earliest, not by location, and the block's wire is 5.2% longer than in release 1.0 (387,210 against 367,970 um in run 24). A probe that chains each leaf by nearest flop cut global routing's wire by 4.3% (459,996 against 480,692 um), with 109 more hold buffers at the tree on four threads against eight. Its routing was not run (run 22's record).
 - The ECO frames the trunk's kept wires so that changed nets keep the kit's spacing for the trunk's width. The frames are cut where an existing shape comes nearer than the minimum spacing, so a new wire could still meet the trunk in such a gap, which only sign-off's ``routing`` check would find.
 - The scan-input breakdown (``scripts/scan_hold_causes.tcl``) subtracts a hold chain's delay but does not add back the direct wire, so its slack without buffers reads up to a few ps low. The session preamble of the FF timing scripts (``hold_classes.tcl``, ``hold_endpoints.tcl``, ``scan_hold_causes.tcl``, ``worst_paths.tcl``) is repeated in each, and ``hold_endpoints.tcl`` repeats ``hold_classes.tcl``'s classes. ``flow/eco.tcl`` places the buffers of unbuffered input and output ports with two copies of the same seven lines.

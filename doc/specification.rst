@@ -606,7 +606,7 @@ The tree stage's margin follows from how hold moves between the tree stage and t
 
 On average hold gains a little from the tree stage to the routed database, and the margin serves only the tail. The tree stage's margin is the ECO's 10 ps plus the 3.1 ps that the 5th percentile of all classes lost, 13 ps, so that about one endpoint in twenty near the margin is left to the ECO, which repairs it on extracted parasitics. By the distribution above that is about 230 endpoints against about 90 at 15 ps (46 fell under 10 ps in the rebuild at 15 ps, none under 0). The chained inputs lose more (6.2 ps at the 5th percentile) and are left to the ECO in a larger share.
 
-Repair takes one hold buffer a call, the one with the most delay per area among the allowed cells. With the platform's barred list that is ``BUFx2``, about 15 ps at FF, and a chained input took chains of up to nine. The kit's hold buffer ``HB4xp67`` gives about 35 ps at FF and 70 ps at SS in 1.4 times the area of ``BUFx2``; it is barred with the platform's other ``xp`` cells, which are barred to ease congestion, but it has two pins across seven tracks like ``BUFx4``. The tree stage therefore repairs hold in two steps: first with ``HB4xp67`` allowed, where the setup slack stays above 20 ps after each buffer, then with the barred list as before, in steps of one ``BUFx2``. The ECO uses the barred list only, and its timing pass repairs setup to 30 ps, 2 ps over release 1.0's +28.0 ps at SS, since only the routed database shows which paths fall short. Its repair counts no wire on the nets that it makes, and their routed wires took back 9.3 ps in run 22. A placement estimate for those nets, with the extracted parasitics kept for the rest, did not help (run 23: 30.16 ps before the reroute, 21.13 ps after), since the loss lay in the routed net of one slew buffer: 73 loads in a box of 9 by 7 um, with 41.4 ps of wire delay to the farthest. After the hold pass and its reroute, the ECO's vt pass therefore repairs setup again to 30 ps on the extracted database where it finds no miss, by changes of threshold voltage alone: the kit's R, L and SL flavours of a cell differ in the LEF only in the threshold layer, so every wire and the SPEF stay as they are and nothing is routed again (run 23: 11 cells, 21.13 to 30.21 ps, hold unchanged at 9.97 ps). Up to run 41 the hold pass made this recovery itself, and only where it found no miss; run 41's hold pass mended 8 hold misses, and setup stayed at +3.37 ps at sign-off. The hold buffers are left out of it, since the resizer takes ``BUFx4``, whose pins differ, for a flavour of ``HB4xp67``, and swaps that would take hold below zero are not kept. The resizer only chooses the swaps, and ``flow/vt_swaps.tcl`` makes them with odb alone, since the resizer's own swaps took out the wires of every net on a swapped cell (24 nets in run 23, which sign-off's routing check found open). Without the 20 ps guard, ``HB4xp67`` took the worst setup path at the tree from +16.9 to +3.5 ps; with it, setup at the tree is unchanged. The guard rests on placement parasitics: routed, an ``HB4xp67`` that drives a long wire took up to twice its delay at the tree (144.4 ps at SS on run 19's worst setup path), so the guard does not hold after routing.
+Repair takes one hold buffer a call, the one with the most delay per area among the allowed cells. With the platform's barred list that is ``BUFx2``, about 15 ps at FF, and a chained input took chains of up to nine. The kit's hold buffer ``HB4xp67`` gives about 35 ps at FF and 70 ps at SS in 1.4 times the area of ``BUFx2``; it is barred with the platform's other ``xp`` cells, which are barred to ease congestion, but it has two pins across seven tracks like ``BUFx4``. The tree stage therefore repairs hold in two steps: first with ``HB4xp67`` allowed, where the setup slack stays above 20 ps after each buffer, then with the barred list as before, in steps of one ``BUFx2``. The ECO uses the barred list only, and its timing pass repairs setup to 30 ps, 2 ps over release 1.0's +28.0 ps at SS, since only the routed database shows which paths fall short. Its repair counts no wire on the nets that it makes, and their routed wires took back 9.3 ps in run 22. A placement estimate for those nets, with the extracted parasitics kept for the rest, did not help (run 23: 30.16 ps before the reroute, 21.13 ps after), since the loss lay in the routed net of one slew buffer: 73 loads in a box of 9 by 7 um, with 41.4 ps of wire delay to the farthest. After the hold pass and its reroute, the ECO's vt pass therefore repairs setup again to 30 ps on the extracted database where it finds no miss, by changes of threshold voltage alone: the kit's R, L and SL flavours of a cell differ in the LEF only in the threshold layer, so every wire and the SPEF stay as they are and nothing is routed again (run 23: 11 cells, 21.13 to 30.21 ps, hold unchanged at 9.97 ps). Up to run 41 the hold pass made this recovery itself, and only where it found no miss; run 41's hold pass mended 8 hold misses, and setup stayed at +3.37 ps at sign-off. In run 44 the vt pass, after a hold pass that had mended 10 misses, took setup from +6.38 to +30.03 ps by 15 swaps. The hold buffers are left out of it, since the resizer takes ``BUFx4``, whose pins differ, for a flavour of ``HB4xp67``, and swaps that would take hold below zero are not kept. The resizer only chooses the swaps, and ``flow/vt_swaps.tcl`` makes them with odb alone, since the resizer's own swaps took out the wires of every net on a swapped cell (24 nets in run 23, which sign-off's routing check found open). Without the 20 ps guard, ``HB4xp67`` took the worst setup path at the tree from +16.9 to +3.5 ps; with it, setup at the tree is unchanged. The guard rests on placement parasitics: routed, an ``HB4xp67`` that drives a long wire took up to twice its delay at the tree (144.4 ps at SS on run 19's worst setup path), so the guard does not hold after routing.
 
 Sizing
 ------

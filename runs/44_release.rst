@@ -43,7 +43,13 @@ The run's sign-off gave ``SIGNOFF FAIL`` with 29 checks passed and one failed, `
 
    SIGNOFF PASS jabugo_bmd: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and wrote ``runs/signoff.csv``.
+and wrote ``runs/signoff.csv``. With that file and ``signoff/pending`` empty, ``signoff run signoff/jabugo_bmd.toml --release`` on
+the same build gave::
+
+   SIGNOFF PASS jabugo_bmd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Sign-off's equivalence left 4 of 32,240 compare points (bits of ``u_row_window.slot_rows``) to 20,000
+random cycles, as its note says.
 
 Figures: setup at SS +30.19 ps (``func``) and +38.5 ps (``shift``, its recovery check), hold at FF
 +5.74 ps (``func``) and +9.90 ps (``shift``), cell area 7,734.1 um2, power at TT 93.17 mW, IR drop

@@ -420,3 +420,12 @@ Figures are at SS with 5% OCV and 27 ps of setup uncertainty. Up to record 05 th
      -
      -
      -
+   * - :doc:`44_release`
+     - ``make signoff`` at 73f35fb: SIGNOFF PASS with ``--record``; every own check passes
+     - +30.2
+     -
+     - +5.7
+     - 0
+     - 0
+     - 7,734.1
+     - 53,862 at synthesis
